@@ -58,6 +58,44 @@ early-top: synth-top
 	$(SIGNOFF) run signoff/dnlc_top.toml --early $(top_VIEWS)/1_2_yosys.v
 
 # ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+-include scripts/xcheck.mk
+-include scripts/scan_sim.mk
+-include scripts/flat_timing.mk
+-include scripts/own_checks.mk
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-bank signoff-top
+
+signoff-bank: abstract-bank
+	$(SIGNOFF) run signoff/dnlc_bank.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: finish-top signoff-bank
+	$(SIGNOFF) run signoff/dnlc_top.toml -j $(SIGNOFF_JOBS)
+
+# Every level and every own check, each run to its end, so that one
+# failure hides no other. The summary lists each step's result.
+SIGNOFF_STEPS = signoff-bank signoff-top xcheck scan-sim-bank scan-sim-top \
+                flat-timing clock-skew ir-combined own-checks-bank own-checks-top
+
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/summary.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result  $$step" | tee -a $(BUILD)/signoff/summary.txt; \
+	done
+	@cat $(BUILD)/signoff/summary.txt
+	@! grep -q '^FAIL' $(BUILD)/signoff/summary.txt
+
+# ------------------------------------------------------------------------------
 # Landing checks
 # ------------------------------------------------------------------------------
 
@@ -65,5 +103,10 @@ early-top: synth-top
 ci-function: bench
 	$(MAKE) mutants
 
+# Own checks on planted faults, and the four-state run on the RTL
+.PHONY: own-selftests
+own-selftests: xcheck xcheck-selftest scan-sim-selftest flat-timing-selftest \
+               clock-skew-selftest own-checks-selftest check-floorplan-selftest
+
 ci:
-	$(MAKE) -j 3 ci-function early check-floorplan-selftest
+	$(MAKE) -j 3 ci-function early own-selftests

@@ -14,8 +14,16 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 # -----------------------------------------------------------------------------
 
 # Functional mode holds scan_en low, so every scan flop takes its D input and
-# every clock gate follows its enable.
-set_case_analysis 0 [get_ports scan_en]
+# every clock gate follows its enable. The layout flow leaves scan_en free
+# (dnlc_scan_free), so that its repairs also see the shift paths. Its own
+# setup is left to the shift mode, where it has 5 ns, since it never changes
+# in functional operation. Hold stays, on clk only.
+if {![info exists ::dnlc_scan_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 source constraints/dnlc_top_common.sdc
 

@@ -28,8 +28,9 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory \
 # -----------------------------------------------------------------------------
 
 # ORFS reads a copy of the SDC from its results folder, where the SDC's own
-# 'source' of a file beside it fails. Each run therefore gets a one-line SDC
-# that sources the real one by its absolute path.
+# 'source' of a file beside it fails. Each run therefore gets a short SDC
+# that sources the real one by its absolute path. It leaves scan_en free, so
+# that hold repair also covers the shift paths; sign-off's modes hold it.
 bank_DIR      = flow/dnlc_bank
 bank_WORK     = $(BUILD)/dnlc_bank
 bank_SDC      = $(BANK_SDC)
@@ -54,7 +55,7 @@ top_VIEWS     = $(top_WORK)/results/asap7/dnlc_top/base
 define sdc_wrapper
 $(1): FORCE
 	@mkdir -p $$(@D)
-	@echo "source $$(abspath $(2))" > $$@.new
+	@{ echo "set ::dnlc_scan_free 1"; echo "source $$(abspath $(2))"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -71,7 +72,7 @@ $(eval $(call sdc_wrapper,$(top_SDC_WRAP),$(top_SDC)))
 # rewritten only when its content differs, so its date marks real changes.
 
 RTL_FILES   = $(sort $(wildcard rtl/*.sv))
-FLOW_LIB    = $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIB    = $(addprefix flow/lib/,macros.tcl pins.tcl scan.tcl)
 TOOL_YOSYS  = yosys -V
 TOOL_ROAD   = openroad -version
 
@@ -82,18 +83,19 @@ section = awk -v want='$(1)' '/^\# -+$$/ { ruled = NR; next } \
 
 # $(1) block, $(2) stage, $(3) config section, $(4) stamps of earlier stages,
 # $(5) files read, $(6) tool version command, $(7) ORFS targets and settings,
-# $(8) those of a second ORFS run, if any
+# $(8) and $(9) those of further ORFS runs, if any
 define stage
 $$($(1)_STAMPS)/$(2).hash: FORCE $(4) $(5)
 	@mkdir -p $$(@D)
 	@{ $$(call section,$(3),$$($(1)_DIR)/config.mk); \
 	   cat $(4) $(5) /dev/null; $(6); \
-	   echo '$$(FLOW_DONT_USE) $$($(1)_SDC) $(7) $(8)'; } | sha256sum > $$@.new
+	   echo '$$(FLOW_DONT_USE) $$($(1)_SDC) $(7) $(8) $(9)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $$($(1)_STAMPS)/$(2).done: $$($(1)_STAMPS)/$(2).hash
 	$$($(1)_ORFS) $(7)
 	$(if $(8),$$($(1)_ORFS) $(8))
+	$(if $(9),$$($(1)_ORFS) $(9))
 	cp $$< $$@
 
 .PHONY: $(2)-$(1)
@@ -121,11 +123,12 @@ $(eval $(call stage,bank,floorplan,Floorplan,$(bank_STAMPS)/synth.done,\
   $(FLOW_LIB) $(addprefix $(bank_DIR)/,floorplan.tcl pins.tcl pdn.tcl layer_rc.tcl) $(wildcard $(bank_DIR)/scan.tcl),\
   $(TOOL_ROAD),do-floorplan))
 
-$(eval $(call stage,bank,place,Placement,$(bank_STAMPS)/floorplan.done,,$(TOOL_ROAD),\
+$(eval $(call stage,bank,place,Placement,$(bank_STAMPS)/floorplan.done,\
+  $(bank_DIR)/stitch.tcl,$(TOOL_ROAD),\
   do-place))
 
 $(eval $(call stage,bank,cts,Clock tree,$(bank_STAMPS)/place.done,\
-  $(bank_DIR)/clock.tcl,$(TOOL_ROAD),\
+  flow/lib/clock.tcl $(addprefix $(bank_DIR)/,clock_pre.tcl clock.tcl),$(TOOL_ROAD),\
   do-cts))
 
 $(eval $(call stage,bank,route,Routing,$(bank_STAMPS)/cts.done,,$(TOOL_ROAD),\
@@ -139,12 +142,17 @@ stage_of_4_cts   = cts
 stage_of_5_route = route
 stage_of_6_final = finish
 
-# The views are written one corner a session: with both corners loaded, the
-# fast view gets the slow clock-to-output, which hides hold at the top.
+# The views are written one corner a session: with several corners loaded,
+# the fast view gets the slow clock-to-output, which hides hold at the top.
+bank_VIEW = run RUN_SCRIPT=$(abspath flow/lib/abstract.tcl) \
+              ABSTRACT_SOURCE=$(BANK_ABSTRACT_SOURCE) \
+              DNLC_VIEW_SDC=$(abspath constraints/dnlc_bank_func.sdc)
 $(eval $(call stage,bank,abstract,Abstract,\
-  $(bank_STAMPS)/$(stage_of_$(BANK_ABSTRACT_SOURCE)).done,,$(TOOL_ROAD),\
-  ABSTRACT_SOURCE=$(BANK_ABSTRACT_SOURCE) CORNERS=slow do-generate_abstract,\
-  ABSTRACT_SOURCE=$(BANK_ABSTRACT_SOURCE) CORNERS=fast do-generate_abstract))
+  $(bank_STAMPS)/$(stage_of_$(BANK_ABSTRACT_SOURCE)).done,\
+  flow/lib/abstract.tcl $(bank_SDC_ALL),$(TOOL_ROAD),\
+  $(bank_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow,\
+  $(bank_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast,\
+  $(bank_VIEW) CORNERS=typical RUN_LOG_NAME_STEM=abstract_typical))
 
 # -----------------------------------------------------------------------------
 # Top stages
@@ -168,11 +176,12 @@ $(eval $(call stage,top,floorplan,Floorplan,$(top_STAMPS)/synth.done $(bank_STAM
   $(FLOW_LIB) $(addprefix $(top_DIR)/,floorplan.tcl pins.tcl pdn.tcl layer_rc.tcl) $(wildcard $(top_DIR)/scan.tcl),\
   $(TOOL_ROAD),do-1_synth do-floorplan))
 
-$(eval $(call stage,top,place,Placement,$(top_STAMPS)/floorplan.done,,$(TOOL_ROAD),\
+$(eval $(call stage,top,place,Placement,$(top_STAMPS)/floorplan.done,\
+  $(top_DIR)/stitch.tcl,$(TOOL_ROAD),\
   do-place))
 
 $(eval $(call stage,top,cts,Clock tree,$(top_STAMPS)/place.done,\
-  $(top_DIR)/clock.tcl,$(TOOL_ROAD),\
+  flow/lib/clock.tcl $(addprefix $(top_DIR)/,clock_pre.tcl clock.tcl),$(TOOL_ROAD),\
   do-cts))
 
 $(eval $(call stage,top,route,Routing,$(top_STAMPS)/cts.done,,$(TOOL_ROAD),\

@@ -1,5 +1,5 @@
 # =============================================================================
-# check_floorplan.tcl  Placed design and settings against the floorplan plan
+# check_floorplan.tcl  Placed or final design against the floorplan plan
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -7,9 +7,14 @@
 # -----------------------------------------------------------------------------
 
 set block_name [expr {[info exists ::env(CHECK_BLOCK)] ? $::env(CHECK_BLOCK) : $::env(DESIGN_NAME)}]
+set stage      [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
 
-# Utilization counts standard cells (taps and fill left out) and macros over
-# the core. The tolerance covers the buffers that placement adds.
+# Utilization counts standard cells (taps, fill and decaps left out) and
+# macros over the core. The tolerance covers the buffers that placement adds.
+# The clock tree and hold repair add cells after placement, so the final
+# database is held only to the lower bound, which keeps the die from growing
+# past the plan. The core is cut to whole rows, and one row moves the ratio
+# by 0.003.
 set plan(dnlc_bank,utilization)     56.0
 set plan(dnlc_bank,utilization_tol) 2.0
 set plan(dnlc_bank,aspect)          1.4
@@ -58,18 +63,46 @@ proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+proc finish {} {
+  global failures
+  if {$failures > 0} {
+    puts "check_floorplan: $failures failures"
+    exit 1
+  }
+  puts "check_floorplan: no failures"
+  exit 0
+}
+
+if {$stage ni {place final}} {
+  result FAIL stage "CHECK_STAGE is $stage, not place or final"
+  finish
+}
+
 # -----------------------------------------------------------------------------
 # Design and settings
 # -----------------------------------------------------------------------------
 
 # A DEF needs its LEFs, by default those of the ORFS run
+if {[info exists ::env(CHECK_LEFS)]} {
+  set lefs $::env(CHECK_LEFS)
+} elseif {[info exists ::env(TECH_LEF)]} {
+  set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+} else {
+  set lefs {}
+}
+
+set design_file {}
+foreach name {CHECK_ODB CHECK_DEF} {
+  if {[info exists ::env($name)]} {
+    set design_file $::env($name)
+  }
+}
+if {$design_file eq {} || ![file readable $design_file]} {
+  result FAIL input "no design: CHECK_ODB or CHECK_DEF is unset or missing ($design_file)"
+  finish
+}
 
 if {[info exists ::env(CHECK_DEF)]} {
-  if {[info exists ::env(CHECK_LEFS)]} {
-    set lefs $::env(CHECK_LEFS)
-  } else {
-    set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
-  }
   foreach lef $lefs {
     read_lef $lef
   }
@@ -80,76 +113,222 @@ if {[info exists ::env(CHECK_DEF)]} {
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 
-set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/$block_name/config.mk"}]
-set config [dict create]
-set stream [open $config_file]
-foreach line [split [read $stream] "\n"] {
-  if {[regexp {^\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set config $name $value
+if {$stage eq "place"} {
+  set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/$block_name/config.mk"}]
+  set config [dict create]
+  set stream [open $config_file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set config $name $value
+    }
+  }
+  close $stream
+
+  foreach {name expected} $plan($block_name,settings) {
+    set value [expr {[dict exists $config $name] ? [dict get $config $name] : "unset"}]
+    verdict [expr {$value eq $expected}] "settings:$name" "$value in $config_file, planned $expected"
   }
 }
-close $stream
 
-foreach {name expected} $plan($block_name,settings) {
-  set value [expr {[dict exists $config $name] ? [dict get $config $name] : "unset"}]
-  verdict [expr {$value eq $expected}] "settings:$name" "$value in $config_file, planned $expected"
+# -----------------------------------------------------------------------------
+# Outline, utilization and SLVT share
+# -----------------------------------------------------------------------------
+
+# Standard cells count without taps, fill and decaps, as in the placed cell
+# count of sign-off, so that fill added at the end does not dilute the share
+proc cell_counts {block} {
+  set units [$block getDbUnitsPerMicron]
+  set counts [dict create cells 0 slvt 0 cell_area 0.0 macro_area 0.0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[$master isBlock]} {
+      dict set counts macro_area [expr {[dict get $counts macro_area] + $area}]
+    } elseif {![$inst isPhysicalOnly] && [$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+      dict incr counts cells
+      dict set counts cell_area [expr {[dict get $counts cell_area] + $area}]
+      if {[string match *_SL [$master getName]]} {
+        dict incr counts slvt
+      }
+    }
+  }
+  return $counts
 }
 
-# -----------------------------------------------------------------------------
-# Outline and utilization
-# -----------------------------------------------------------------------------
+set counts [cell_counts $block]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
 
 set core   [$block getCoreArea]
 set width  [um [$core dx]]
 set height [um [$core dy]]
 set core_area [expr {$width * $height}]
 
-set cell_area  0.0
-set macro_area 0.0
-set macros {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    lappend macros $inst
-  } elseif {![$inst isPhysicalOnly] && [$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP}} {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-
+# The die is judged too, since the top sees it as the partition's outline
 if {[info exists plan($block_name,aspect)]} {
-  set aspect [expr {$height / $width}]
-  verdict [expr {abs($aspect - $plan($block_name,aspect)) <= $plan($block_name,aspect_tol)}] \
-    outline [format "core %.2f x %.2f um, height/width %.3f, planned %.2f +/- %.2f" \
-      $width $height $aspect $plan($block_name,aspect) $plan($block_name,aspect_tol)]
+  set die [$block getDieArea]
+  foreach {what box} [list core $core die $die] {
+    set across [um [$box dx]]
+    set up     [um [$box dy]]
+    set aspect [expr {$up / $across}]
+    verdict [expr {abs($aspect - $plan($block_name,aspect)) <= $plan($block_name,aspect_tol)}] \
+      outline [format "%s %.2f x %.2f um, height/width %.3f, planned %.2f +/- %.2f" \
+        $what $across $up $aspect $plan($block_name,aspect) $plan($block_name,aspect_tol)]
+  }
 }
 
 if {[info exists plan($block_name,utilization)]} {
+  set cell_area  [dict get $counts cell_area]
+  set macro_area [dict get $counts macro_area]
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  verdict [expr {abs($utilization - $plan($block_name,utilization)) <= $plan($block_name,utilization_tol)}] \
-    utilization [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), planned %.1f +/- %.1f" \
-      $utilization $cell_area $macro_area $core_area \
-      $plan($block_name,utilization) $plan($block_name,utilization_tol)]
+  set planned $plan($block_name,utilization)
+  set tolerance $plan($block_name,utilization_tol)
+  if {$stage eq "place"} {
+    set ok [expr {abs($utilization - $planned) <= $tolerance}]
+    set bound [format "planned %.1f +/- %.1f" $planned $tolerance]
+  } else {
+    set ok [expr {$utilization >= $planned - $tolerance}]
+    set bound [format "at least %.1f" [expr {$planned - $tolerance}]]
+  }
+  verdict $ok utilization [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), %s" \
+    $utilization $cell_area $macro_area $core_area $bound]
 }
 
-# Share of SLVT cells among the standard cells, taps left out
-set logic_cells 0
-set slvt_cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$inst isPhysicalOnly] || [$master getType] eq "CORE_WELLTAP"} {
-    continue
+set cells [dict get $counts cells]
+set slvt  [dict get $counts slvt]
+if {$cells == 0} {
+  result FAIL "cells:slvt" "no standard cells"
+} else {
+  set share [expr {100.0 * $slvt / $cells}]
+  verdict [expr {$share <= $plan(slvt_share)}] "cells:slvt" \
+    [format "%.1f%% of %d cells SLVT (%d), at most %.0f%%" $share $cells $slvt $plan(slvt_share)]
+}
+
+# Chip share: the top's own cells and every copy of the bank
+if {$block_name eq "dnlc_top"} {
+  set bank_file {}
+  foreach name {CHECK_BANK_ODB CHECK_BANK_DEF} {
+    if {[info exists ::env($name)]} {
+      set bank_file $::env($name)
+    }
   }
-  incr logic_cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt_cells
+  if {$bank_file eq {} || ![file readable $bank_file]} {
+    result [expr {$stage eq "final" ? "FAIL" : "UNCHECKED"}] "cells:slvt_chip" \
+      "no bank database ([expr {$bank_file eq {} ? "CHECK_BANK_ODB unset" : "$bank_file unreadable"}])"
+  } else {
+    set bank_db [odb::dbDatabase_create]
+    if {[file extension $bank_file] eq ".def"} {
+      foreach lef $lefs {
+        odb::read_lef $bank_db $lef
+      }
+      odb::read_def [$bank_db getTech] $bank_file
+    } else {
+      odb::read_db $bank_db $bank_file
+    }
+    set bank_block [[$bank_db getChip] getBlock]
+    set bank_counts [cell_counts $bank_block]
+    set copies 0
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] eq [$bank_block getName]} {
+        incr copies
+      }
+    }
+    set chip_cells [expr {$cells + $copies * [dict get $bank_counts cells]}]
+    set chip_slvt  [expr {$slvt + $copies * [dict get $bank_counts slvt]}]
+    if {$copies == 0 || $chip_cells == 0} {
+      result FAIL "cells:slvt_chip" "no copy of [$bank_block getName] with standard cells in the top"
+    } else {
+      set share [expr {100.0 * $chip_slvt / $chip_cells}]
+      verdict [expr {$share <= $plan(slvt_share)}] "cells:slvt_chip" \
+        [format "%.1f%% of %d cells SLVT (%d): own %d of %d, %d copies of %d of %d, at most %.0f%%" \
+          $share $chip_cells $chip_slvt $slvt $cells $copies \
+          [dict get $bank_counts slvt] [dict get $bank_counts cells] $plan(slvt_share)]
+    }
   }
 }
-if {$logic_cells > 0} {
-  set share [expr {100.0 * $slvt_cells / $logic_cells}]
-  verdict [expr {$share <= $plan(slvt_share)}] "cells:slvt" \
-    [format "%.1f%% of %d cells SLVT, at most %.0f%%" $share $logic_cells $plan(slvt_share)]
+
+# -----------------------------------------------------------------------------
+# Top: partitions, channel and gaps
+# -----------------------------------------------------------------------------
+
+# The west banks are u_bank0 and u_bank2. A gap beside the spine runs from a
+# bank's spine edge to the nearest row of the spine beside that bank.
+if {$block_name eq "dnlc_top"} {
+  set die [$block getDieArea]
+  foreach b {0 1 2 3} {
+    set inst [$block findInst u_bank$b]
+    if {$inst eq "NULL"} {
+      result FAIL "macros:partitions" "u_bank$b missing"
+      continue
+    }
+    set bank_box($b) [$inst getBBox]
+  }
+  if {[array size bank_box] == 4} {
+    verdict [expr {[$bank_box(0) xMax] < [$bank_box(1) xMin] && [$bank_box(2) xMax] < [$bank_box(3) xMin]
+                   && [$bank_box(0) yMin] > [$bank_box(2) yMax]}] "macros:partitions" \
+      "u_bank0 north-west, u_bank1 north-east, u_bank2 south-west, u_bank3 south-east"
+
+    set gaps [list \
+      "gaps:channel" "west"  [expr {[$bank_box(0) yMin] - [$bank_box(2) yMax]}] \
+      "gaps:channel" "east"  [expr {[$bank_box(1) yMin] - [$bank_box(3) yMax]}]]
+    foreach b {0 1} {
+      lappend gaps "gaps:edge" "north of u_bank$b" [expr {[$die yMax] - [$bank_box($b) yMax]}]
+    }
+    foreach b {2 3} {
+      lappend gaps "gaps:edge" "south of u_bank$b" [expr {[$bank_box($b) yMin] - [$die yMin]}]
+    }
+    foreach b {0 2} {
+      lappend gaps "gaps:edge" "west of u_bank$b" [expr {[$bank_box($b) xMin] - [$die xMin]}]
+    }
+    foreach b {1 3} {
+      lappend gaps "gaps:edge" "east of u_bank$b" [expr {[$die xMax] - [$bank_box($b) xMax]}]
+    }
+
+    foreach b {0 1 2 3} {
+      set spine_gap($b) {}
+    }
+    foreach row [$block getRows] {
+      set r [$row getBBox]
+      foreach b {0 1 2 3} {
+        set box $bank_box($b)
+        if {[$r yMin] >= [$box yMax] || [$r yMax] <= [$box yMin]} {
+          continue
+        }
+        if {$b % 2 == 0 && [$r xMin] >= [$box xMax]} {
+          set gap [expr {[$r xMin] - [$box xMax]}]
+        } elseif {$b % 2 == 1 && [$r xMax] <= [$box xMin]} {
+          set gap [expr {[$box xMin] - [$r xMax]}]
+        } else {
+          continue
+        }
+        if {$spine_gap($b) eq {} || $gap < $spine_gap($b)} {
+          set spine_gap($b) $gap
+        }
+      }
+    }
+    foreach b {0 1 2 3} {
+      lappend gaps "gaps:spine" "beside u_bank$b" $spine_gap($b)
+    }
+
+    foreach {item what gap} $gaps {
+      if {$gap eq {}} {
+        result FAIL $item "$what: no spine rows beside the bank"
+        continue
+      }
+      set gap [um $gap]
+      verdict [expr {$gap >= 0 && $gap <= $plan(dnlc_top,gap)}] $item \
+        [format "%s %.2f um, at most %.1f" $what $gap $plan(dnlc_top,gap)]
+    }
+  }
+}
+
+# The rest is fixed at placement and judged there
+if {$stage eq "final"} {
+  finish
 }
 
 # -----------------------------------------------------------------------------
@@ -205,35 +384,6 @@ if {$block_name eq "dnlc_bank"} {
                   && [tcl::mathfunc::max {*}$east(1)] < [tcl::mathfunc::min {*}$east(0)] - 16.0}]
   }
   verdict $ok "macros:columns" "way 0 east edges $east(0), way 1 $east(1), core east $core_east"
-}
-
-# Top: partitions two by two around the spine, gaps at most the plan's
-if {$block_name eq "dnlc_top"} {
-  set die [$block getDieArea]
-  foreach b {0 1 2 3} {
-    set inst [$block findInst u_bank$b]
-    if {$inst eq "NULL"} {
-      result FAIL "macros:partitions" "u_bank$b missing"
-      continue
-    }
-    set bank_box($b) [$inst getBBox]
-  }
-  if {[array size bank_box] == 4} {
-    set gaps [list \
-      "row channel west"  [um [expr {[$bank_box(0) yMin] - [$bank_box(2) yMax]}]] \
-      "row channel east"  [um [expr {[$bank_box(1) yMin] - [$bank_box(3) yMax]}]] \
-      "north edge"        [um [expr {[$die yMax] - [$bank_box(0) yMax]}]] \
-      "south edge"        [um [expr {[$bank_box(2) yMin] - [$die yMin]}]] \
-      "west edge"         [um [expr {[$bank_box(0) xMin] - [$die xMin]}]] \
-      "east edge"         [um [expr {[$die xMax] - [$bank_box(1) xMax]}]]]
-    foreach {what gap} $gaps {
-      verdict [expr {$gap >= 0 && $gap <= $plan(dnlc_top,gap)}] "macros:gaps" \
-        [format "%s %.2f um, at most %.1f" $what $gap $plan(dnlc_top,gap)]
-    }
-    verdict [expr {[$bank_box(0) xMax] < [$bank_box(1) xMin] && [$bank_box(2) xMax] < [$bank_box(3) xMin]
-                   && [$bank_box(0) yMin] > [$bank_box(2) yMax]}] "macros:partitions" \
-      "u_bank0 north-west, u_bank1 north-east, u_bank2 south-west, u_bank3 south-east"
-  }
 }
 
 # -----------------------------------------------------------------------------
@@ -405,8 +555,4 @@ if {$scan_flops == 0} {
 # Verdict
 # -----------------------------------------------------------------------------
 
-if {$failures > 0} {
-  puts "check_floorplan: $failures failures"
-  exit 1
-}
-puts "check_floorplan: no failures"
+finish

@@ -2,7 +2,7 @@
 # dnlc_top.toml  Sign-off configuration of the top level
 # ==============================================================================
 
-include = ["signoff/dnlc_top.limits.toml", "signoff/dnlc_top.timing.toml"]
+include = ["signoff/dnlc_top.limits.toml", "signoff/dnlc_top.timing.toml", "signoff/dnlc_top.bumps.toml"]
 design  = "designs/dnlc_top.json"
 patience = 6
 
@@ -47,7 +47,7 @@ model = [
   "rtl/dnlc_bank_out.sv",
   "rtl/dnlc_bank.sv",
 ]
-lib  = { slow = "build/dnlc_bank/results/asap7/dnlc_bank/base/dnlc_bank_slow.lib", fast = "build/dnlc_bank/results/asap7/dnlc_bank/base/dnlc_bank_fast.lib" }
+lib  = { slow = "build/dnlc_bank/results/asap7/dnlc_bank/base/dnlc_bank_slow.lib", fast = "build/dnlc_bank/results/asap7/dnlc_bank/base/dnlc_bank_fast.lib", typical = "build/dnlc_bank/results/asap7/dnlc_bank/base/dnlc_bank_typical.lib" }
 
 [[macro]]
 name  = "fakeram7_128x64"

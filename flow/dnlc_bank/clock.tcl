@@ -5,6 +5,12 @@
 # The tree builder has unset the SDC, and port delays that count from the
 # mean clock arrival need the built tree, so the constraints are read again
 # before the repair that the tree step skipped.
+source [file join [file dirname [info script]] .. lib scan.tcl]
+source [file join [file dirname [info script]] .. lib clock.tcl]
+
+# SRAM clock pins back, on the register tree
+clock_attach_macros $::dnlc_detached_srams
+
 set ::clock_tree_built 1
 read_sdc $::env(DNLC_SDC_FILE)
 set_propagated_clock [all_clocks]

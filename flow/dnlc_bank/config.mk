@@ -18,6 +18,7 @@ export CORNER            = WC
 export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # LVT first, so flops and clock buffers are LVT
 export ASAP7_USE_VT      = LVT RVT SLVT
@@ -65,13 +66,15 @@ export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 
-# Scan flops replace the plain ones right after the floorplan, once the
-# swap script exists
-export POST_FLOORPLAN_TCL  = $(wildcard $(DESIGN_DIR)/scan.tcl)
+# Scan flops replace the plain ones right after the floorplan
+export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/scan.tcl
 
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
+
+# Chains are stitched by location once the cells have their places
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/stitch.tcl
 
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
@@ -85,8 +88,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # then, so the path travels under a name of its own.
 export DNLC_SDC_FILE          = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_pre.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN      = 10
+
+# A few picoseconds of hold margin, for flat timing across the hierarchy.
+# With 10 ps, the scan links between neighbouring flops, most of them a
+# little under that, took a buffer each and ran out of buffers (RSZ-0060).
+export HOLD_SLACK_MARGIN      = 4
 
 # -----------------------------------------------------------------------------
 # Finishing

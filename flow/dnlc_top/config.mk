@@ -105,11 +105,14 @@ export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 
-export POST_FLOORPLAN_TCL  = $(wildcard $(DESIGN_DIR)/scan.tcl)
+export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/scan.tcl
 
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
+
+# Chains are stitched by location once the cells have their places
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/stitch.tcl
 
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
@@ -123,8 +126,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # then, so the path travels under a name of its own.
 export DNLC_SDC_FILE          = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_pre.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN      = 10
+
+# A few picoseconds of hold margin, for flat timing across the hierarchy.
+# With 10 ps, the scan links between neighbouring flops, most of them a
+# little under that, took a buffer each and ran out of buffers (RSZ-0060).
+export HOLD_SLACK_MARGIN      = 4
 
 # -----------------------------------------------------------------------------
 # Finishing

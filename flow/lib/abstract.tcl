@@ -1,0 +1,39 @@
+# =============================================================================
+# abstract.tcl  Partition timing view of one corner, and its LEF
+# =============================================================================
+
+# Run once for each corner, with that corner alone in CORNERS: with several
+# corners loaded, every view gets the slow clock-to-output. The SDC is the
+# project's own, read with dnlc_timing_view set, so that no driving cell on
+# the clock ports is counted into every arc.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set corner [lindex $::env(CORNERS) 0]
+if {[llength $::env(CORNERS)] != 1} {
+  error "abstract: one corner a session, not $::env(CORNERS)"
+}
+
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+source $::env(LAYER_PARASITICS_FILE)
+
+set ::dnlc_timing_view  1
+set ::clock_tree_built  1
+read_sdc $::env(DNLC_VIEW_SDC)
+
+# Routed parasitics, else the placement estimate
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+
+# The view's clock arcs start at the port
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}
