@@ -1009,6 +1009,27 @@ more flops, and the top's for 31 x 400 - 11,162 = 1,238. At the east edge the
 ``ring_clk`` chains are bits 31, 55, 79, 103 and 127 of the 128 chain ports in
 each direction.
 
+The flow swaps every flop for its scan twin (``DFFHQNx1`` to ``SDFHx1``, which
+has only ``QN``, so the shifted data inverts at every stage) right after the
+floorplan, and stitches the chains after global placement. The flops of a
+clock domain are first grouped by the net on their clock pin, which is the
+domain's root or the output of one clock gate. The groups follow one another
+from west to east, each group runs through its flops in upright stripes of
+10 um, alternately up and down, and the sequence is cut into chains of equal
+length. Ordered by location alone, the bank's chains linked flops on branches
+of different clock gates, whose arrivals differ by tens of picoseconds, and
+hold repair ran out of buffers after 6,286; grouped, it took 1,934. No chain
+ends on a synchronizer's first stage. The stitched chains are listed in
+``scan_chains.tsv`` beside the flow's results, which the project's scan shift
+simulation reads.
+
+=========  ======================  ==============================
+level      ``clk`` chains          ``ring_clk`` chain
+=========  ======================  ==============================
+bank       23 of 352 or 353 flops  304 flops
+top        31 of 358 or 359 flops  248 flops
+=========  ======================  ==============================
+
 13 Verification
 ===============
 

@@ -51,6 +51,16 @@ module dnlc_fill_queue
   input  logic [3:0]                  bank_fill_rsp_credit
 );
 
+  // Assertions hold from the first reset on. The flag has no load in the
+  // logic, so synthesis removes it, and its initial value keeps a random
+  // start state from arming the checks.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // ---------------------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------------------
@@ -222,7 +232,7 @@ module dnlc_fill_queue
   end
 
   // Words in use stay below the walker's credits when one more is written
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !input_valid || stored + STORED_W'(read_valid) + STORED_W'(head_valid) < STORED_W'(FILL_QUEUE_WORDS));
 
   // ---------------------------------------------------------------------------
@@ -312,7 +322,7 @@ module dnlc_fill_queue
         response_credit[b] <= response_credit[b] - RESPONSE_W'(spend) + RESPONSE_W'(refund) + RESPONSE_W'(bank_fill_rsp_credit[b]);
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) response_credit[b] <= RESPONSE_W'(FILL_RSP_CREDITS));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) response_credit[b] <= RESPONSE_W'(FILL_RSP_CREDITS));
   end
 
   // ===========================================================================
@@ -458,7 +468,7 @@ module dnlc_fill_queue
     assign bank_fill_data[p] = {header_field, half_field};
     assign bank_fill_last[p] = last_field;
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(first_here && second_here));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(first_here && second_here));
   end
 
 endmodule

@@ -53,6 +53,16 @@ module dnlc_miss_table
   input  logic                                     release_valid
 );
 
+  // Assertions hold from the first reset on. The flag has no load in the
+  // logic, so synthesis removes it, and its initial value keeps a random
+  // start state from arming the checks.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // ---------------------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------------------
@@ -518,11 +528,11 @@ module dnlc_miss_table
     // pending entry of its signature by edge e+1. The implication is written
     // with $past, which four-state simulators without temporal operators
     // also parse.
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !$past(rst_n && inv_match_valid && pending[i] && key == group_signature) || uncacheable[i]);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !allocate || (!pending[assembly_index] && used[assembly_index]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !allocate || (!pending[assembly_index] && used[assembly_index]));
 
   // ===========================================================================
   // Miss name store
@@ -543,7 +553,7 @@ module dnlc_miss_table
     .rdata (name_read_data)
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(allocate && name_read));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(allocate && name_read));
 
   // ===========================================================================
   // Miss port
@@ -591,7 +601,7 @@ module dnlc_miss_table
     skid_word <= miss_word;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(allocate && skid_valid && !port_free));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(allocate && skid_valid && !port_free));
 
   // ===========================================================================
   // Fill-queue reads
@@ -638,7 +648,7 @@ module dnlc_miss_table
     head_long <= head_advance ? read_entry_long : held_entry_long;
   end
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     head_bank === entry_key[head_select][HASH_W-1 -: 2] && head_long === (entry_key[head_select][HASH_W +: LENGTH_W] > LENGTH_W'(HALF_W / 8)));
 
 endmodule

@@ -20,6 +20,16 @@ module dnlc_rsp_channel
   input  logic             head_pop
 );
 
+  // Assertions hold from the first reset on. The flag has no load in the
+  // logic, so synthesis removes it, and its initial value keeps a random
+  // start state from arming the checks.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   logic             in_transfer;
   logic             push;
   logic [RSP_W-1:0] push_data;
@@ -125,6 +135,6 @@ module dnlc_rsp_channel
     next_data <= push_data;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && next_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(push && next_valid));
 
 endmodule

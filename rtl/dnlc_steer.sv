@@ -30,6 +30,16 @@ module dnlc_steer
   output logic [1:0][REQ_INV_W-1:0] req_inv_data
 );
 
+  // Assertions hold from the first reset on. The flag has no load in the
+  // logic, so synthesis removes it, and its initial value keeps a random
+  // start state from arming the checks.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   localparam int ORDER_DEPTH = 6;
 
   logic [1:0]                 lkp_bank;
@@ -112,7 +122,7 @@ module dnlc_steer
         credit[b] <= returned;
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) credit[b] <= CREDIT_W'(BANK_QUEUE_DEPTH));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) credit[b] <= CREDIT_W'(BANK_QUEUE_DEPTH));
   end
 
   // ---------------------------------------------------------------------------
@@ -163,7 +173,7 @@ module dnlc_steer
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) order_count <= 3'(ORDER_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) order_count <= 3'(ORDER_DEPTH));
 
   // ---------------------------------------------------------------------------
   // Request valid bits

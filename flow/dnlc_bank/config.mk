@@ -28,6 +28,12 @@ export MAX_ROUTING_LAYER = M6
 
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/layer_rc.tcl
 
+# The flow's estimates read slews up to 6% under sign-off's extraction
+# (scan_en's loads at 0.338 ns against the Liberty limit of 0.32 ns), so
+# repairs aim 20% inside the slew and capacitance limits
+export SLEW_MARGIN       = 20
+export CAP_MARGIN        = 20
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------

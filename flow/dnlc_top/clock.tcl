@@ -8,8 +8,12 @@
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib clock.tcl]
 
-# SRAM clock pins back, on the register tree
+# SRAM clock pins back, on the register tree. A pin up to 40 um from its
+# leaf's driver slows that leaf's edges (73 ps at TT against the limit of
+# 60 ps), so long clock wires are buffered again.
 clock_attach_macros $::dnlc_detached_srams
+estimate_parasitics -placement
+repair_clock_nets
 
 set ::clock_tree_built 1
 read_sdc $::env(DNLC_SDC_FILE)

@@ -33,7 +33,8 @@ export ADDITIONAL_LIBS   = $(SRAM_LIBS) \
 export ASAP7_USE_VT      = LVT RVT
 SLVT_SLOW_LIB_FILES      = $(subst PLACEHOLDER,SL,$(filter-out %_SEQ_PLACEHOLDERVT_SS_nldm_220123.lib,$(WC_NLDM_LIB_FILES_T)))
 SLVT_FAST_LIB_FILES      = $(subst PLACEHOLDER,SL,$(filter-out %_SEQ_PLACEHOLDERVT_FF_nldm_220123.lib,$(BC_NLDM_LIB_FILES_T)))
-export ADDITIONAL_GDS    = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export ADDITIONAL_GDS    = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                           $(BANK_VIEWS)/6_final.gds
 
 # The SRAM views are typical only, so both corners list the same ones
 export CORNER            = WC
@@ -46,6 +47,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/layer_rc.tcl
+
+# The flow's estimates read slews up to 6% under sign-off's extraction
+# (scan_en's loads at 0.338 ns against the Liberty limit of 0.32 ns), so
+# repairs aim 20% inside the slew and capacitance limits
+export SLEW_MARGIN       = 20
+export CAP_MARGIN        = 20
 
 # -----------------------------------------------------------------------------
 # Synthesis

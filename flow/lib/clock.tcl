@@ -33,7 +33,7 @@ proc clock_detach_macros {masters} {
 }
 
 # Leaf nets: those driven by a tree buffer that clock scan flops of the
-# given root, by the driver's location
+# given root with no clock gate on the way, by the driver's location
 proc clock_leaves {root} {
   set block [ord::get_db_block]
   set leaves [dict create]
@@ -53,8 +53,7 @@ proc clock_leaves {root} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]
-        || [scan_clock_port [$inst findITerm CLK]] ne $root} {
+    if {$driver eq "" || [scan_clock_port [$inst findITerm CLK] 0] ne $root} {
       dict set others [$net getName] 1
       continue
     }

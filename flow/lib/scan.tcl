@@ -64,7 +64,8 @@ proc scan_swap_flops {swaps} {
 
 # Follows a clock pin back through clock gates and buffers to a port. Before
 # the tree is built a flop hangs on the port's net or on a gate's output.
-proc scan_clock_port {iterm} {
+# With through_gates 0, a clock gate on the way gives no port.
+proc scan_clock_port {iterm {through_gates 1}} {
   # The top's tree delays its registers behind the banks' insertion with
   # long chains of buffers, so the walk has no small bound
   for {set hops 0} {$hops < 100000} {incr hops} {
@@ -88,6 +89,9 @@ proc scan_clock_port {iterm} {
       return ""
     }
     set inst [$driver getInst]
+    if {!$through_gates && [string match ICG* [[$inst getMaster] getName]]} {
+      return ""
+    }
     set next [$inst findITerm CLK]
     if {$next eq "NULL"} {
       set next [$inst findITerm A]
@@ -104,9 +108,9 @@ proc scan_clock_port {iterm} {
 # Stitching
 # -----------------------------------------------------------------------------
 
-# The scan_out port is tied low in the RTL: its tie cell goes, and the port
-# joins the last flop's output net.
-proc scan_connect_out {port net} {
+# The scan_out port is tied low in the RTL: its tie cell goes, and a buffer
+# beside the last flop drives the port from that flop's output net.
+proc scan_connect_out {port net flop} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL"} {
@@ -126,7 +130,16 @@ proc scan_connect_out {port net} {
       odb::dbNet_destroy $old
     }
   }
-  $bterm connect $net
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set index [regsub -all {[^0-9]} $port {}]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+  set out [odb::dbNet_create $block "scan_out_net_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  set box [$flop getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  $bterm connect $out
 }
 
 proc scan_in_net {port} {
@@ -255,7 +268,7 @@ proc scan_stitch {domains table max_length} {
         incr position
         incr stitched
       }
-      scan_connect_out "scan_out\[$number\]" $previous
+      scan_connect_out "scan_out\[$number\]" $previous [lindex $flops end]
       puts "scan: chain $number on $clock, $position flops"
     }
   }
