@@ -4,7 +4,7 @@ Murau-DNLC integration notes
 
 Murau-DNLC is the directory-name lookup cache of one file-serving engine of a
 DPU, and the chip holds one block for each of its two engines. The block is
-``dnlc_top``, a hard macro in ASAP7 of 272.1 x 307.2 um (run top_place_1),
+``dnlc_top``, a hard macro in ASAP7 of 288.1 x 307.2 um (run top_route_1),
 which holds four copies of the partition ``dnlc_bank``. Its ports face three
 neighbours: the protocol engine on the north edge, the table walker on the
 south edge, and the chip's register ring and scan on the east edge. The
@@ -87,7 +87,7 @@ ports                                edge   neighbour        external delay  loa
 
 Inputs are signed off as driven by a ``BUFx2_ASAP7_75t_R``, and outputs with
 the loads listed. The north and south pins lie on M3, M5 and M7 over the
-block's middle 56 um. On the north edge the lookup pins are west of ``clk``
+block's middle 72 um. On the north edge the lookup pins are west of ``clk``
 and ``rst_n`` and the invalidation and response pins east of them, and on
 the south edge the miss pins are west of the fill pins. The east pins lie within 12 um of the middle of
 the east edge, on M2, M4 and M6.

@@ -544,14 +544,15 @@ centred on the channel, beside the miss table, and the fill queue stands
 near the south end, next to the fill port.
 
 The regions are listed below with the sizes derived in sections 8.3 to 8.7
-and measured in run top_place_1.
+and measured in run top_place_1, with the spine widened after run
+top_trial_1.
 
 ================================  ====================  ==================  =====================================
 region                            derived (um)          measured (um)       contents
 ================================  ====================  ==================  =====================================
-die                               272.1 x 307.2         272.1 x 307.2       ..
+die                               288.1 x 307.2         288.1 x 307.2       ..
 partition                         106.06 x 147.62       106.06 x 147.62     one bank
-spine                             56 wide               56.0                top logic, name store, fill queue
+spine                             72 wide               72.0                top logic, name store, fill queue
 channel between the rows          8                     7.7                 ring and scan wires from the east edge
 gaps beside the spine and at the  2                     2.0 to 2.2          ..
 die edge
@@ -706,6 +707,15 @@ There the cut has 33.25 x (20.83 + 15.63) + 22.75 x 64.24 = 2,674 tracks,
 tightest place in the spine, and the first global route of the top
 decides it.
 
+That route (run top_trial_1) overflowed at 13,766 places, all of them
+horizontal and within 40 um of the die's middle, around the name store and
+the channel. By then the scan flops, the clock tree and the repairs had
+brought the cells in the spine's rows to about 8,980 um2, 66% of the free
+rows. The spine is therefore 72 um wide. Its rows are 68 x 305.0 = 20,740
+um2, 18,383 um2 of them free of the SRAMs and their halos, so the same cells
+take 49%, and the cut just below the channel gains 16 x 64.24 x 2 / 3 = 685
+tracks.
+
 8.6 Channel between the rows
 ----------------------------
 
@@ -727,8 +737,9 @@ of the top confirms it.
 ---------------
 
 The die follows from the bank's outline, the spine, the channel and edge
-gaps of 2 um. Its width is 2 x 106.06 + 56 + 2 x 2 = 272.1 um and its height
-2 x 147.62 + 8 + 2 x 2 = 307.2 um, which run top_place_1 uses.
+gaps of 2 um. Its width is 2 x 106.06 + 72 + 2 x 2 = 288.1 um and its height
+2 x 147.62 + 8 + 2 x 2 = 307.2 um. Runs top_place_1 to top_place_3 and
+top_trial_1 used the 56 um spine and a width of 272.1 um.
 
 9 Clock
 =======
@@ -745,6 +756,18 @@ pin-to-register insertion delay. SRAM clock pins are taken off the tree
 builder's macro tree and hung on the register tree. Every register group of
 eight bits or more that has an enable is clocked through a clock gate behind
 ``dnlc_clock_gate``, with ``scan_en`` on its test enable.
+
+The flow builds each level's tree with OpenROAD's tree builder at the slow
+corner. At the top it treats the four partition clock pins as macro sinks
+and builds them a tree of their own, and it delays the register tree behind
+them by the insertion delay that the partition's timing view gives for its
+clock pin (its clock-tree-path arcs give 0.22 to 0.41 ns at SS in run
+bank_route_2). The
+trunk and the taps are therefore the tree builder's, not a hand-placed
+trunk. Before the tree is built, the SRAM clock pins are disconnected; after
+it, each is joined to the nearest leaf net of its clock that no clock gate
+lies ahead of, and long clock wires are buffered again. In the bank those
+leaves lie 30 to 76 um from the SRAM pins.
 
 ``ring_clk`` enters at the east edge, crosses the channel to the spine and is
 distributed to the five ring nodes. It is asynchronous to ``clk``, and the

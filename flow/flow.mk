@@ -172,8 +172,14 @@ $(eval $(call stage,top,synth,Synthesis,,\
   $(top_RTLIL) $(top_SDC_ALL) $(top_SDC_WRAP),$(TOOL_YOSYS),\
   do-yosys))
 
-$(eval $(call stage,top,floorplan,Floorplan,$(top_STAMPS)/synth.done $(bank_STAMPS)/abstract.done,\
-  $(FLOW_LIB) $(addprefix $(top_DIR)/,floorplan.tcl pins.tcl pdn.tcl layer_rc.tcl) $(wildcard $(top_DIR)/scan.tcl),\
+# The top reads the bank's LEF and timing views from the floorplan on, and
+# its GDS only when the layout is merged. It follows their content, so a
+# change inside the bank that leaves the views alone redoes only the merge.
+bank_TOP_VIEWS = $(addprefix $(bank_VIEWS)/,dnlc_bank.lef dnlc_bank_slow.lib dnlc_bank_fast.lib)
+$(bank_TOP_VIEWS) $(bank_VIEWS)/6_final.gds: $(bank_STAMPS)/abstract.done ;
+
+$(eval $(call stage,top,floorplan,Floorplan,$(top_STAMPS)/synth.done,\
+  $(bank_TOP_VIEWS) $(FLOW_LIB) $(addprefix $(top_DIR)/,floorplan.tcl pins.tcl pdn.tcl layer_rc.tcl) $(wildcard $(top_DIR)/scan.tcl),\
   $(TOOL_ROAD),do-1_synth do-floorplan))
 
 $(eval $(call stage,top,place,Placement,$(top_STAMPS)/floorplan.done,\
@@ -187,7 +193,8 @@ $(eval $(call stage,top,cts,Clock tree,$(top_STAMPS)/place.done,\
 $(eval $(call stage,top,route,Routing,$(top_STAMPS)/cts.done,,$(TOOL_ROAD),\
   do-route))
 
-$(eval $(call stage,top,finish,Finishing,$(top_STAMPS)/route.done,,$(TOOL_ROAD),\
+$(eval $(call stage,top,finish,Finishing,$(top_STAMPS)/route.done,\
+  $(bank_VIEWS)/6_final.gds,$(TOOL_ROAD),\
   do-finish do-gds))
 
 # -----------------------------------------------------------------------------

@@ -76,16 +76,13 @@ export ABC_CLOCK_PERIOD_IN_PS  = 938
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The spine is sized for its cells, 6,400 um2 at the first synthesis
-# (42,600 cells) with about 10% to come from placement and repair, at half
-# the free row area once the rows lost to the SRAMs and the halos are taken
-# out: (56 - 4) x 284 um of rows less 2,360 um2 gives 12,400 um2. Its widest
-# horizontal cut, just below the middle, is about 1,200 vertical wires:
-# requests to the lower pair (410), responses from it (164), the miss word
-# to the south end (314) and fills to the upper pair (280). M3, M5 and M7
-# give 64 tracks per um, so with a third kept for the cells and the straps
-# the spine carries 2,400 wires there.
-export DNLC_SPINE_WIDTH    = 56.0
+# The spine is sized for its cells and for its widest horizontal cut
+# (specification, section 8.5). At 56 um the first global route of the top
+# (run top_trial_1) overflowed in 13,766 places, all of them horizontal and
+# within 40 um of the die's middle, where the name store blocks M1 to M4
+# beside the channel. The scan flops and the repairs had brought the spine's
+# rows to 66%. At 72 um they are at about half.
+export DNLC_SPINE_WIDTH    = 72.0
 
 # The channel between the bank rows carries the 213 ring and scan wires from
 # the east edge on M2, M4 and M6, at about 30 usable tracks per um
@@ -140,6 +137,17 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/clock.tcl
 # With 10 ps, the scan links between neighbouring flops, most of them a
 # little under that, took a buffer each and ran out of buffers (RSZ-0060).
 export HOLD_SLACK_MARGIN      = 4
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# The 72 um spine still overflows around the die's middle (run top_route_1),
+# so the first pass routes through the congestion and caps the detailed
+# router's iterations, to put every class of violation on the table
+export GLOBAL_ROUTE_ARGS           = -congestion_iterations 10 -congestion_report_iter_step 5 \
+                                     -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # -----------------------------------------------------------------------------
 # Finishing
