@@ -1103,3 +1103,22 @@ rules stated above: the writing fills of one set are serialized (section
 cycle (section 5.2). The message model needs the walker to answer every
 miss before its entry is allocated 127 more times, which matters only for
 walks outstanding at a core reset.
+
+The RTL is frozen from commit 51ba797. Its last changes came from the first
+full sign-off of the routed bank (run bank_route_1): the gate-level runs
+start from random and all-ones states, where four of the top's units
+checked their concurrent assertions before their first reset, so those
+assertions are now armed by that reset. Line and branch coverage is 100% at
+both levels, and ``make ci`` checks it at every landing. From the freeze on,
+an RTL change needs a reason from a report, a review or a failing test.
+
+Besides the testbench, two short checks of the project's own run on the
+design. ``make xcheck`` simulates ``dnlc_top`` in four-state logic (Icarus)
+from unknown inputs and state through both resets, and finds no unknown
+value on any control output at any ``clk`` edge after them, nor on any data
+output while its valid is high. The miss entries' generation counts have no
+reset by design (Interface specification, section 2.4), so they take random
+known values as the reset ends. The scan shift simulation shifts a random
+load and a distinct pattern for every chain position through every chain of
+a level's final netlist at 100 MHz, and compares the scan outputs and every
+flop's state with the order that the flow recorded.

@@ -5,7 +5,9 @@ Murau-DNLC runs
 Each run that decided something is listed below, failed ones too, with a
 record of its own beside this table. Times are at SS with ideal clocks until
 a clock tree exists, and "hold", "overflow" and "DRC" stay empty until the
-stage that measures them has run.
+stage that measures them has run. For a final run they are `signoff`'s
+figures (setup at SS, hold at FF, routing markers), and for top_trial_1 the
+overflowing places of its global route.
 
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 run               level      stage   WNS (ps)    TNS (ps)   hold    overflow  DRC    area (um2)        commit
@@ -14,6 +16,9 @@ bank_place_1      dnlc_bank  place   -12.9       -32.6      ..      ..        ..
 top_place_1       dnlc_top   place   -161.8      ..         ..      ..        ..     83,599 die        18a708e (RTL)
 top_place_2 K     dnlc_top   place   -22.5       -1,210     ..      ..        ..     83,599 die        d12bc08
 top_place_3       dnlc_top   place   -25.1       -674.5     ..      ..        ..     83,599 die        d914c15
+bank_route_1      dnlc_bank  final   0.5         0          -12.5   0         2      15,657 die        5e0e0c0 (flow)
+bank_route_2      dnlc_bank  final   -11.0       -21.2      -2.2    0         2      15,657 die        51ba797
+top_trial_1       dnlc_top   grt     ..          ..         ..      13,766    ..     83,599 die        5e0e0c0 (flow)
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
 The WNS of the top's runs is that of the top's own paths; their paths into

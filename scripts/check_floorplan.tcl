@@ -187,13 +187,12 @@ if {[info exists plan($block_name,utilization)]} {
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   set planned $plan($block_name,utilization)
   set tolerance $plan($block_name,utilization_tol)
-  if {$stage eq "place"} {
-    set ok [expr {abs($utilization - $planned) <= $tolerance}]
-    set bound [format "planned %.1f +/- %.1f" $planned $tolerance]
-  } else {
-    set ok [expr {$utilization >= $planned - $tolerance}]
-    set bound [format "at least %.1f" [expr {$planned - $tolerance}]]
-  }
+  # The core is sized at the planned utilization from the synthesized cells
+  # (the settings check). The scan swap, the tree and the repairs add area
+  # after that, so a placed or final core may only be too large for its
+  # cells, not too small: over-filling is judged by routing.
+  set ok [expr {$utilization >= $planned - $tolerance}]
+  set bound [format "sized at %.1f, at least %.1f" $planned [expr {$planned - $tolerance}]]
   verdict $ok utilization [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), %s" \
     $utilization $cell_area $macro_area $core_area $bound]
 }
