@@ -190,7 +190,8 @@ $(eval $(call stage,top,cts,Clock tree,$(top_STAMPS)/place.done,\
   flow/lib/clock.tcl $(addprefix $(top_DIR)/,clock_pre.tcl clock.tcl),$(TOOL_ROAD),\
   do-cts))
 
-$(eval $(call stage,top,route,Routing,$(top_STAMPS)/cts.done,,$(TOOL_ROAD),\
+$(eval $(call stage,top,route,Routing,$(top_STAMPS)/cts.done,\
+  $(top_DIR)/route_pre.tcl,$(TOOL_ROAD),\
   do-route))
 
 $(eval $(call stage,top,finish,Finishing,$(top_STAMPS)/route.done,\

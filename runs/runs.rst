@@ -19,9 +19,12 @@ top_place_3       dnlc_top   place   -25.1       -674.5     ..      ..        ..
 bank_route_1      dnlc_bank  final   0.5         0          -12.5   0         2      15,657 die        5e0e0c0 (flow)
 bank_route_2      dnlc_bank  final   -11.0       -21.2      -2.2    0         2      15,657 die        51ba797
 top_trial_1       dnlc_top   grt     ..          ..         ..      13,766    ..     83,599 die        5e0e0c0 (flow)
+top_route_1       dnlc_top   grt     -2.3        -11.0      ..      30,103    ..     88,522 die        see its record
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
-The WNS of the top's runs is that of the top's own paths; their paths into
-the bank pins are left out, since the bank abstract had no clock tree. The
+The WNS of the top's runs up to top_place_3 is that of the top's own paths;
+their paths into the bank pins are left out, since the bank abstract had no
+clock tree. That of top_route_1 is the placed top's, bank pins included,
+with the routed bank's views. The
 top_place_2 record lists the eight intermediate placements (A to J) of the
 timing rework, failed ones too. mutants_1 records the mutant campaigns.

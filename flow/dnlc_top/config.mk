@@ -143,11 +143,13 @@ export HOLD_SLACK_MARGIN      = 4
 # -----------------------------------------------------------------------------
 
 # The 72 um spine still overflows around the die's middle (run top_route_1),
-# so the first pass routes through the congestion and caps the detailed
-# router's iterations, to put every class of violation on the table
-export GLOBAL_ROUTE_ARGS           = -congestion_iterations 10 -congestion_report_iter_step 5 \
+# so the first pass routes through the congestion with clock nets on default
+# rules and caps the detailed router's iterations, to put every class of
+# violation on the table
+export PRE_GLOBAL_ROUTE_TCL         = $(DESIGN_DIR)/route_pre.tcl
+export GLOBAL_ROUTE_ARGS           = -congestion_iterations 3 -congestion_report_iter_step 3 \
                                      -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 8
+export DETAILED_ROUTE_END_ITERATION = 4
 
 # -----------------------------------------------------------------------------
 # Finishing

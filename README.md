@@ -22,10 +22,10 @@ of run top_place_2. Both pictures were made by `scripts/layout_image.tcl`
 The design is not signed off. Both levels have been taken from RTL through
 scan insertion and clock trees at full size. The bank partition is routed,
 has its GDS and its views, and has passed a full `signoff run` except for
-the three items below (run bank_route_2). The top's first routing pass, on a
-72 um spine after the 56 um spine overflowed (run top_trial_1), is run
-top_route_1; its state is given under open items. The RTL is frozen from
-commit 51ba797.
+the three items below (run bank_route_2). The top is placed and has its clock tree,
+but its first routing pass (run top_route_1, on a spine widened from 56 to
+72 um after run top_trial_1) overflows in global routing and has not reached
+detailed routing or GDS. The RTL is frozen from commit 51ba797.
 
 The table compares the targets of the specification with what has been
 measured. Every figure names its run; the runs are recorded in `runs/`, and
@@ -45,11 +45,12 @@ the flow and RTL of each run are named there.
 | bank routing | no marker | 2 spacing markers on M4 | bank_route_2 |
 | bank IR drop at the virus power | 1.1% (its share) | 0.69% VDD, 0.69% VSS | bank_route_2 |
 | bank power on `test=virus` at TT | .. | 49.0 mW | bank_route_2 |
-| SLVT share of instances | at most 25% | bank 16.2% | bank_route_2 |
+| SLVT share of instances | at most 25% | bank 16.2%; top's own 1.0%; chip 11.8% (top after its tree, four final banks) | bank_route_2, top_route_1 |
+| top channel between the rows, and gaps | at most 10 um | channel 7.71 um, gaps 2.00 to 2.18 um | top_route_1 |
 | scan chains | at most 400 flops, one clock each | bank 24 of at most 353; top 32 of at most 359 | bank_route_2, top_route_1 |
-| scan shift through every chain at 100 MHz | every chain | bank: 24 chains, 8,405 flops, passed | bank_route_2 (`make scan-sim-bank`) |
+| scan shift through every chain at 100 MHz | every chain | bank: 24 chains, 8,405 flops, passed; top: 128 chains, 44,974 flops with the four banks, passed on the top's netlist after its tree | bank_route_2, top_route_1 (`make scan-sim-bank`, `scan-sim-top`) |
 | control outputs known after reset (four-state) | none unknown | 7 outputs (134 bits) known at 746 edges | `make xcheck` (in CI) |
-| top setup and hold, flat timing, skew, combined IR, channels | see the specification | not measured on a routed top | top_route_1 |
+| top setup and hold, flat timing, skew, combined IR | see the specification | not measured on a routed top | top_route_1 |
 
 ## Open items
 
@@ -63,12 +64,16 @@ the flow and RTL of each run are named there.
   DRT-1231 and is not in the flow.
 - Top (run top_route_1): the 72 um spine places at -2.3 ps of setup WNS
   with the routed bank's views. After the clock tree the flow's estimate
-  misses setup by 56.7 ps at the enable of the miss table's port clock gate
-  and by 95.7 ps on the lookup port's bank-select bits, and hold by 49.8 ps
-  at the fill queue's read address (its SRAM pins need 50 ps). Global
-  routing still overflows around the die's middle, so this first pass routes
-  through the congestion with the detailed router capped at 8 iterations;
-  its routing, GDS and sign-off results are not in this commit.
+  misses setup by 95.7 ps on the lookup port's bank-select bits and by
+  56.7 ps at the enable of the miss table's port clock gate, and hold by
+  49.8 ps at the fill queue's read address (its SRAM pins need 50 ps). The
+  first global route overflows 30,103 times, all in a band 60 um tall around
+  the channel, where the name store blocks M1 to M4 in the middle of the
+  spine; the incremental route after the repair had not ended after 40
+  minutes when these results were recorded. The top has no detailed routing,
+  no GDS and no full `signoff` run yet, so flat timing, skew across the
+  hierarchy and the combined IR drop are not measured. The next floorplan
+  moves the name store out of that band (`runs/top_route_1.rst`).
 - The placed bank's utilization is 60.5% and the final 65.9%, against a
   core sized at 56% of the synthesized cells and SRAMs: the scan swap comes
   after the sizing. The own check holds only the lower bound of 54%, the
@@ -116,7 +121,7 @@ coverage, goals and mutants of both levels through `signoff`, the bank's flow
 through global placement with the setup and floorplan checks, `signoff run
 --early` on the placed bank and on the synthesized top, the four-state reset
 check (`make xcheck`), and the self-tests of the project's own checks, each
-of which must reject its planted faults. It takes about 15 minutes on 15
+of which must reject its planted faults. It takes about 12 minutes on 15
 cores.
 
 `make signoff` rebuilds both levels from the RTL to GDS (bank, its views one
