@@ -29,8 +29,12 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory \
 
 # ORFS reads a copy of the SDC from its results folder, where the SDC's own
 # 'source' of a file beside it fails. Each run therefore gets a short SDC
-# that sources the real one by its absolute path. It leaves scan_en free, so
-# that hold repair also covers the shift paths; sign-off's modes hold it.
+# that sources the real one from the checkout's root, which the flow finds
+# in DNLC_ROOT, so that the wrapper and the stages' hashes do not depend on
+# where the checkout lies. It leaves scan_en free, so that hold repair also
+# covers the shift paths; sign-off's modes hold it.
+export DNLC_ROOT := $(CURDIR)
+
 bank_DIR      = flow/dnlc_bank
 bank_WORK     = $(BUILD)/dnlc_bank
 bank_SDC      = $(BANK_SDC)
@@ -55,7 +59,7 @@ top_VIEWS     = $(top_WORK)/results/asap7/dnlc_top/base
 define sdc_wrapper
 $(1): FORCE
 	@mkdir -p $$(@D)
-	@{ echo "set ::dnlc_scan_free 1"; echo "source $$(abspath $(2))"; } > $$@.new
+	@{ echo "set ::dnlc_scan_free 1"; echo 'source $$$$::env(DNLC_ROOT)/$(2)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
