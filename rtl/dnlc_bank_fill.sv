@@ -200,9 +200,18 @@ module dnlc_bank_fill
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Armed by the first reset, so that the start state before it trips no
+  // check. The flag has no load in the logic, so synthesis removes it.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // The top's fill-response credits bound the fills in the bank to DEPTH
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!allocate || !entry_allocated[alloc_slot]);
       assert (!head_issue || head_waiting);
       assert (!(cancel_valid && head_issue));

@@ -313,8 +313,17 @@ module dnlc_bank_out
   // Checks
   // ===========================================================================
 
+  // Armed by the first reset, so that the start state before it trips no
+  // check. The flag has no load in the logic, so synthesis removes it.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!miss_write || miss_count != MISS_COUNT_W'(MISS_DEPTH));
       assert (!lookup_push || lookup_pop || lookup_rsp_count != LOOKUP_COUNT_W'(LOOKUP_RSP_DEPTH));
       assert (!fill_in || grant_fill || fill_rsp_count != FILL_COUNT_W'(FILL_RSP_CREDITS));

@@ -193,9 +193,18 @@ module dnlc_bank_queue
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Armed by the first reset, so that the start state before it trips no
+  // check. The flag has no load in the logic, so synthesis removes it.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // The top's credits bound the queue to DEPTH entries
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (int'(count) + int'(req_inv_valid) + int'(req_lkp_valid) - int'(head_pop) <= DEPTH);
       assert (!head_pop || head_valid);
     end

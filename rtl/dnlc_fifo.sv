@@ -78,8 +78,17 @@ module dnlc_fifo #(
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Armed by the first reset, so that the start state before it trips no
+  // check. The flag has no load in the logic, so synthesis removes it.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!pop || count != '0);
       assert (!push || pop || count != COUNT_W'(DEPTH));
     end

@@ -95,9 +95,18 @@ module dnlc_set_state
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Armed by the first reset, so that the start state before it trips no
+  // check. The flag has no load in the logic, so synthesis removes it.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // The set interlock keeps a fill and a clear of one set apart
   always @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && checks_on)
       assert (!(fill_valid && clear_valid && fill_set == clear_set));
   end
 

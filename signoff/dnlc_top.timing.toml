@@ -20,13 +20,6 @@ from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each sampled only by its own two-flop reset synchronizer"
 
-# The synchronizer flops are mux-scan cells, so shift keeps the same structure
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "asynchronous reset pins; in shift the synchronizer flops take the chain, and the pins still reach only their first stages"
-
 # ------------------------------------------------------------------------------
 # Ring node
 # ------------------------------------------------------------------------------

@@ -76,6 +76,17 @@ stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the top's own scan outputs low"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# The interface specification (section 4.3) gives an invalidation no
+# response, so its tag field (bits 311 to 300) has no load
+[[allow]]
+what   = "unread_input"
+names  = ["inv_data[300]", "inv_data[301]", "inv_data[302]", "inv_data[303]", "inv_data[304]", "inv_data[305]", "inv_data[306]", "inv_data[307]", "inv_data[308]", "inv_data[309]", "inv_data[310]", "inv_data[311]"]
+reason = "tag field of the invalidation word, unused because an invalidation has no response (interface specification, section 4.3)"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 

@@ -102,13 +102,14 @@ export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_pre.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/clock.tcl
 
 # Repairs aim past the limits, since sign-off's extraction reads some paths
-# worse than the flow's estimate: setup missed by 11.0 ps at SS on
-# miss_ready (run bank_route_2), whose port wire the flow had met, and hold
-# by 2.2 ps at FF with a margin of 4 ps. Flat timing across the hierarchy
-# reads hold inside a partition a few picoseconds worse than the partition
-# alone, which the hold margin also covers.
-export SETUP_SLACK_MARGIN     = 15
-export HOLD_SLACK_MARGIN      = 8
+# worse than the flow's estimate. In run signoff_1 the bank queue's head
+# into e3_name read +17.8 ps at global route and -19.5 ps at sign-off with a
+# setup margin of 15 ps, and hold missed by 6.8 ps at FF with a margin of
+# 8 ps. Flat timing across the hierarchy reads hold inside a partition a
+# few picoseconds worse than the partition alone, which the hold margin
+# also covers.
+export SETUP_SLACK_MARGIN     = 40
+export HOLD_SLACK_MARGIN      = 15
 
 # -----------------------------------------------------------------------------
 # Finishing
