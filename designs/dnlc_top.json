@@ -23,7 +23,6 @@
     "rtl/dnlc_key_hash.sv",
     "rtl/dnlc_key_match.sv",
     "rtl/dnlc_round_robin.sv",
-    "rtl/dnlc_late_select.sv",
     "rtl/dnlc_lkp_in.sv",
     "rtl/dnlc_inv_in.sv",
     "rtl/dnlc_steer.sv",

@@ -8,11 +8,13 @@ and the area, pin, timing, clock and power budgets. Every finding below comes
 with the case that fails, and the design described in the Murau-DNLC
 specification carries every fix. Findings S1 to S6 come from a second review
 of the changes that followed, and S7 was found while the interface
-specification was written. F1 to F3 come from the two Murphi models, whose
-counterexamples P1 to P8 and M1 to M8 each confirm one of the fixes above
-when that fix is removed. Runs of the testbench are named by their
-``test=`` argument, and the message model and the pipeline model are the two
-Murphi models of the Murau-DNLC specification, section 13.
+specification was written. C1 and C2 come from a review of the change to
+the miss and response ports after the freeze (Murau-DNLC specification,
+section 13), and the fix of C1 is not yet in the RTL. F1 to F3 come from the
+two Murphi models, whose counterexamples P1 to P8 and M1 to M8 each confirm
+one of the fixes above when that fix is removed. Runs of the testbench are
+named by their ``test=`` argument, and the message model and the pipeline
+model are the two Murphi models of the Murau-DNLC specification, section 13.
 
 1 Findings
 ==========
@@ -213,3 +215,55 @@ that cover them.
        outstanding at a core reset before their entries can be allocated
        128 more times (Murau-DNLC integration notes, section 5).
      - message model (M8), ``test=reset_core``
+   * - C1
+     - The third entry of the miss port queue takes a word only at an
+       allocation that finds two words queued, and the grant's count keeps an
+       allocation from meeting three (the queue's assertion on its last
+       entry). In a transfer cycle the term ``allocate && queue_valid[q]`` is
+       all that could keep that entry's valid flag, so for the last entry it
+       is never true. The logic of that term serves no function, and a
+       mutant that ties it low changes no output.
+     - low
+     - Clear the last entry's valid flag at every transfer and drop the term
+       at the next change of the miss table. Behaviour and timing stay the
+       same.
+     - ``test=backpressure`` (queue assertions), mutants
+   * - C2
+     - Worked, no fault. The cases were:
+
+       * ``miss_ready`` falling and rising at every edge with 0, 1, 2 and 3
+         words queued and toggling every cycle, with an allocation at the
+         edge of a transfer and at the edge after, and with back-to-back
+         short and long misses from different banks. Every word leaves once
+         and in allocation order, ``miss_data`` holds while stalled, no
+         allocation meets a full queue, and the count returns to 0. With
+         ``miss_ready`` high the grant sustains three short misses in four
+         cycles.
+       * A core reset with a miss word granted, in assembly, at allocation,
+         in each queue entry and stalled at the port. ``miss_valid`` falls
+         after edge F + 1 as the interface specification, section 5.1,
+         requires, the queue, the count and the registered transfer clear at
+         F + 3, no word is sent again, and a lookup at R + 4 is taken.
+       * An invalidation that matches an entry whose word waits in queue
+         entry 0, 1 or 2 with ``miss_ready`` low. The 32-entry match sets the
+         flag wherever the word waits, and no fill reaches the check before
+         the word has left, so the longer queue opens no window.
+       * ``rsp_ready`` toggling and held low through the head and next
+         buffers, their hold selects and the port register. Every response
+         leaves once, in order within its bank and in the round-robin order
+         of the interface specification, section 2.3.
+       * ``miss_ready`` reaches 629 registers: the registered transfer, the
+         three queue valid flags, the 624 data flops of entries 0 and 1, and
+         the misses-sent event register. ``rsp_ready`` reaches 416: the
+         port's valid flag and 80 data flops, the round-robin state, the
+         responses-sent event register, and in each channel both valid
+         flags, the 80 head data flops and ``in_ready``. None of them is a
+         clock-gate enable, and only ``in_ready`` drives a bank pin, from its
+         register.
+     - none
+     - None. The slack of these D-input paths, with the fanout of 624 from
+       ``miss_ready``, is judged at the next routed top.
+     - ``test=backpressure`` (miss-port ready sweep at every queue
+       occupancy, toggling, response order), ``test=reset_core`` (core reset
+       at each edge of a miss word's life), ``test=inv_race`` (invalidation
+       matching a parked miss word), and the next routed top

@@ -262,9 +262,19 @@ the invalidations written into bank queues at the two edges before the
 allocation (``t - 1`` and ``t``), one deeper than the transit. A match sets
 the new entry's uncacheable flag. The allocated entry advances its
 generation count, the name is written into rows 0 to 31 of the name store,
-and the miss word leaves on the miss port. At most two misses wait for the
-walker, one in the miss port register and one in its skid, and no further
-channel is granted while both are taken.
+and the miss word leaves on the miss port.
+
+At most three misses wait for the walker, one in the miss port register and
+two in its skid. Apart from the event register of the misses-sent counter,
+``miss_ready`` reaches only this queue, where it selects between shifting
+and holding the words, and its transfers reach the grant through a
+register. The grant therefore counts a miss from its grant to the
+edge after its transfer, and no further channel is granted while three are
+counted. The third entry covers that extra edge, so a word leaves in every
+cycle in which ``miss_ready`` is high and a word is waiting. A short miss
+stays counted for at least four cycles (its beat, the allocation, the port
+register and the registered transfer), so with ``miss_ready`` held high the
+grant sustains three short misses every four cycles.
 
 3.4 Fill
 --------
@@ -765,6 +775,15 @@ of its own beside the macro, which hangs on the register tree. Every register gr
 eight bits or more that has an enable is clocked through a clock gate behind
 ``dnlc_clock_gate``, with ``scan_en`` on its test enable.
 
+The tree builder places each clock gate ahead of its registers, so the gate
+sees the clock edge earlier than they do by its subtree's latency (115 to
+177 ps at SS for the gates of the miss port and the response channels in
+run top_route_2). No gate enable is therefore taken from ``miss_ready`` or
+``rsp_ready``, which arrive 470 ps and 375 ps after the clock. They select
+between load and hold at the D inputs of the miss port queue, the response
+port register and the response buffers, whose gates open on registered
+state, so a gate may open in a cycle in which its registers hold.
+
 The flow builds each level's tree with OpenROAD's tree builder at the slow
 corner. At the top it treats the four partition clock pins as macro sinks
 and builds them a tree of their own, and it delays the register tree behind
@@ -926,6 +945,55 @@ top_place_2, and the top's timing into the bank pins is not yet measured,
 because the bank abstract of top_place_1 had no clock tree. The SLVT share
 of the instances is 19.1% in the bank and 25.7% in the top, where the limit
 is 25%.
+
+10.5 Timing exceptions
+----------------------
+
+The top is signed off in two modes, ``func`` and ``shift``, which differ in
+the period of ``clk`` and in the case analysis on ``scan_en``. Besides the
+port budgets of section 10.1, its constraints carry the exceptions listed
+below.
+
+====================================  ==========  ================================================
+paths                                 modes       exception and reason
+====================================  ==========  ================================================
+``scan_en``                           both        held at 0 in ``func`` and at 1 in ``shift`` by
+                                                  case analysis
+``rst_n``, ``ring_rst_n``             both        bounded to 938 ps with no hold check, because
+                                                  each is asynchronous and is sampled only by its
+                                                  own two-flop synchronizer
+ring node, ``ring_clk`` to ``clk``    both        request toggle and held control word bounded to
+                                                  938 ps with no hold check, because the core copy
+                                                  loads at least two ``clk`` cycles after the
+                                                  toggle reaches its synchronizer
+ring node, ``clk`` to ``ring_clk``    both        acknowledge toggle and held counters bounded to
+                                                  938 ps with no hold check, because the ring
+                                                  copies load at least two ``ring_clk`` cycles
+                                                  after the toggle reaches its synchronizer
+from the ``scan_in`` ports            ``func``    no setup check, as described below
+to the ``scan_out`` ports             ``func``    no setup check, as described below
+====================================  ==========  ================================================
+
+In ``func`` the case analysis holds ``scan_en`` at 0, so every scan flop
+takes its D input and nothing that enters a chain is captured. A
+``scan_in`` port reaches only the SI pin of a top chain's first flop or a
+bank ``scan_in`` pin, and a ``scan_out`` port is driven only by the last
+flop of a chain, directly or through a bank ``scan_out`` pin, and is read
+outside only while shifting. These paths are therefore false for setup in
+``func``. The timer cannot derive this from the case analysis, because the
+bank's timing view is a Liberty abstract with a plain setup arc from each
+``scan_in`` pin and a plain clock-to-output arc to each ``scan_out`` pin,
+and the scan flop's Liberty has an SI setup arc that carries no condition
+on ``scan_en``. Without the exception, the routed top of run signoff_1
+missed setup in ``func`` at SS at 13 bank ``scan_in`` pins (worst -34.3 ps,
+``scan_in[109]`` to ``u_bank3``).
+
+Hold stays on the scan ports in both modes, since it is the same check as
+in ``shift``, and ``shift`` keeps the budgets of section 10.1 on every scan
+port. The layout flow leaves ``scan_en`` free and sets neither the case
+analysis nor these two exceptions, so its repairs still see the shift
+paths, at the tighter functional budgets. It cuts only the setup check from
+``scan_en`` itself, which never changes in functional operation.
 
 11 Power grid and IR drop
 =========================
@@ -1167,6 +1235,13 @@ checked their concurrent assertions before their first reset, so those
 assertions are now armed by that reset. Line and branch coverage is 100% at
 both levels, and ``make ci`` checks it at every landing. From the freeze on,
 an RTL change needs a reason from a report, a review or a failing test.
+
+One change followed the freeze, with its reason in runs top_route_2 and
+signoff_1, where the enables of the miss port's and the response channels'
+clock gates failed setup from ``miss_ready`` and ``rsp_ready``. Those inputs
+now reach only D inputs (sections 3.3 and 9.1). The miss port queue gained
+its third entry, and the top's count at synthesis rose from 43,083 to
+45,790 cells, of which 314 are new flops.
 
 Besides the testbench, two short checks of the project's own run on the
 design. ``make xcheck`` simulates ``dnlc_top`` in four-state logic (Icarus)

@@ -77,7 +77,7 @@ module dnlc_miss_table
   localparam int BEAT_TAG    = BEAT_PARENT + PARENT_W;
 
   localparam int GROUP_ENTRIES = MISS_ENTRIES / MATCH_GROUPS;
-  localparam int LATE_W        = 4 + 2 + 2 + INDEX_W + MISS_ENTRIES;
+  localparam int PORT_DEPTH    = 3;
 
   // Entry state
   logic [MISS_ENTRIES-1:0]   pending;
@@ -95,15 +95,9 @@ module dnlc_miss_table
   logic [1:0]                grant_last;
   logic [1:0]                grant_candidate;
   logic                      grant_ready;
-  logic                      grant_held;
+  logic                      grant_go;
+  logic                      port_room;
   logic [3:0]                ready_keep;
-  logic [LATE_W-1:0]         late_high;
-  logic [LATE_W-1:0]         late_low;
-  logic [LATE_W-1:0]         late_chosen;
-  logic [3:0]                ready_next;
-  logic [1:0]                outstanding_next;
-  logic [1:0]                grant_last_next;
-  logic [INDEX_W-1:0]        reserved_next;
   logic [MISS_ENTRIES-1:0]   used_next;
   logic [MISS_ENTRIES-1:0]   used_keep;
   logic                      channel_busy;
@@ -165,13 +159,11 @@ module dnlc_miss_table
   logic                      held_entry_long;
 
   // Miss port queue
-  logic                      port_valid;
-  logic                      port_clk;
-  logic                      skid_valid;
-  logic                      skid_clk;
-  logic [PORT_W-1:0]         skid_word;
+  logic [PORT_DEPTH-1:0]     queue_valid;
+  logic [PORT_DEPTH-1:0]     queue_valid_next;
+  logic [PORT_W-1:0]         queue_word [PORT_DEPTH];
   logic                      miss_transfer;
-  logic                      port_free;
+  logic                      transfer_seen;
 
   // ===========================================================================
   // Allocation from the bank miss channels
@@ -198,23 +190,18 @@ module dnlc_miss_table
   // One channel is granted at a time, from a reserved free entry until its
   // miss's last beat. A new grant may be made at the edge of that last beat,
   // so short misses from different banks follow each other without a gap.
-  // Every granted miss is counted until it leaves on the miss port, and at
-  // most two are let in, which is what the port register and its skid hold.
+  // Every granted miss is counted until its transfer on the miss port has
+  // been registered, and at most three are let in, which is what the port
+  // queue holds. The count sees a transfer one edge late, so that miss_ready
+  // stays out of the grant and the reservation.
   assign beat_transfer = |(bank_miss_ready & bank_miss_valid);
   assign beat_last     = |(bank_miss_ready & bank_miss_valid & bank_miss_last);
   assign channel_busy  = |bank_miss_ready;
-  assign miss_transfer = miss_valid && miss_ready;
   assign request       = bank_miss_valid & ~bank_miss_ready;
 
-  // The walker's miss_ready arrives late in the cycle. A transfer on the
-  // miss port frees room for a grant in the same cycle, so every register
-  // that a grant moves is given its next value both for a grant that needs
-  // no transfer (grant_held) and for one that does (grant_ready), and the
-  // transfer selects between them last. The select is a module of its own,
-  // because synthesis does not know that miss_ready is late and would
-  // otherwise fold it back into the grant logic.
+  assign port_room   = outstanding != 2'(PORT_DEPTH) || transfer_seen;
   assign grant_ready = (!channel_busy || beat_last) && free_any && request != '0;
-  assign grant_held  = grant_ready && outstanding != 2'd2;
+  assign grant_go    = grant_ready && port_room;
 
   // Round-robin search from the bank after the one granted last
   always_comb begin
@@ -236,27 +223,7 @@ module dnlc_miss_table
     assign used_keep[i] = used[i] && !(release_valid && check_entry[i]);
   end
 
-  assign late_high = {ready_keep | (grant & {4{grant_ready}}),
-                      outstanding + 2'(grant_ready) - 2'd1,
-                      grant_ready ? grant_index : grant_last,
-                      grant_ready ? free_index : reserved_index,
-                      used_keep | ({MISS_ENTRIES{grant_ready}} & (MISS_ENTRIES'(1) << free_index))};
-  assign late_low  = {ready_keep | (grant & {4{grant_held}}),
-                      outstanding + 2'(grant_held),
-                      grant_held ? grant_index : grant_last,
-                      grant_held ? free_index : reserved_index,
-                      used_keep | ({MISS_ENTRIES{grant_held}} & (MISS_ENTRIES'(1) << free_index))};
-
-  dnlc_late_select #(
-    .WIDTH (LATE_W)
-  ) u_late_select (
-    .select    (miss_transfer),
-    .when_high (late_high),
-    .when_low  (late_low),
-    .chosen    (late_chosen)
-  );
-
-  assign {ready_next, outstanding_next, grant_last_next, reserved_next, used_next} = late_chosen;
+  assign used_next = used_keep | ({MISS_ENTRIES{grant_go}} & (MISS_ENTRIES'(1) << free_index));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -265,15 +232,19 @@ module dnlc_miss_table
       grant_last      <= 2'd3;
     end
     else begin
-      bank_miss_ready <= ready_next;
-      outstanding     <= outstanding_next;
-      grant_last      <= grant_last_next;
+      bank_miss_ready <= ready_keep | (grant & {4{grant_go}});
+      outstanding     <= outstanding + 2'(grant_go) - 2'(transfer_seen);
+      if (grant_go)
+        grant_last <= grant_index;
     end
   end
 
   always_ff @(posedge clk) begin
-    reserved_index <= reserved_next;
+    if (grant_go)
+      reserved_index <= free_index;
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) outstanding >= 2'(transfer_seen));
 
   // ---------------------------------------------------------------------------
   // Assembly register
@@ -561,47 +532,91 @@ module dnlc_miss_table
 
   assign miss_word = {assembly_index, generation_next, assembly_parent, assembly_length, assembly_upper, assembly_lower};
 
-  assign miss_valid = port_valid && port_open;
-  assign port_free  = !port_valid || miss_transfer;
+  assign miss_valid    = queue_valid[0] && port_open;
+  assign miss_transfer = miss_valid && miss_ready;
+
+  // Registered transfer for the grant's count
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      transfer_seen <= 1'b0;
+    else
+      transfer_seen <= miss_transfer;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port queue
+  // ---------------------------------------------------------------------------
+
+  // Entry 0 is the port register and entries 1 and 2 are its skid, filled in
+  // order. The third entry covers the cycle by which the grant's count lags
+  // the port. miss_ready only selects, at each entry's D input, between
+  // shifting the queue and holding it, so it reaches no clock-gate enable.
+  for (genvar q = 0; q < PORT_DEPTH; q++) begin : g_queue
+    logic              upper_valid;
+    logic              lower_valid;
+    logic              entry_clk;
+    logic [PORT_W-1:0] word;
+
+    if (q == 0) begin : g_first
+      assign lower_valid = 1'b1;
+    end
+    else begin : g_later
+      assign lower_valid = queue_valid[q - 1];
+    end
+
+    dnlc_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (upper_valid || (allocate && lower_valid)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    // An allocation never finds the last entry taken, so that entry is
+    // written without a hold path and miss_ready stays off its 312 bits.
+    if (q == PORT_DEPTH - 1) begin : g_write
+      assign upper_valid = 1'b0;
+
+      always_ff @(posedge entry_clk) begin
+        word <= miss_word;
+      end
+    end
+    else begin : g_shift
+      logic [PORT_W-1:0] candidate;
+
+      assign upper_valid = queue_valid[q + 1];
+      assign candidate   = upper_valid ? queue_word[q + 1] : miss_word;
+
+      always_ff @(posedge entry_clk) begin
+        word <= (miss_transfer || !queue_valid[q]) ? candidate : word;
+      end
+    end
+
+    assign queue_word[q]       = word;
+    assign queue_valid_next[q] = miss_transfer ? upper_valid || (allocate && queue_valid[q])
+                                               : queue_valid[q] || (allocate && lower_valid);
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end
-    else begin
-      if (port_free)
-        port_valid <= skid_valid || allocate;
-      if (port_free)
-        skid_valid <= skid_valid && allocate;
-      else
-        skid_valid <= skid_valid || allocate;
-    end
+    if (!rst_n)
+      queue_valid <= '0;
+    else
+      queue_valid <= queue_valid_next;
   end
 
-  dnlc_clock_gate u_port_gate (
-    .clk     (clk),
-    .en      (port_free && (skid_valid || allocate)),
-    .test_en (scan_en),
-    .gclk    (port_clk)
-  );
+  assign miss_data = queue_word[0];
 
-  always_ff @(posedge port_clk) begin
-    miss_data <= skid_valid ? skid_word : miss_word;
+  // Queue checks
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(allocate && queue_valid[PORT_DEPTH-1]));
+
+  for (genvar q = 1; q < PORT_DEPTH; q++) begin : g_queue_order
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !queue_valid[q] || queue_valid[q - 1]);
   end
 
-  dnlc_clock_gate u_skid_gate (
-    .clk     (clk),
-    .en      (allocate && (skid_valid || !port_free)),
-    .test_en (scan_en),
-    .gclk    (skid_clk)
-  );
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    !$past(rst_n && miss_valid && !miss_ready) || (queue_valid[0] && miss_data == $past(miss_data)));
 
-  always_ff @(posedge skid_clk) begin
-    skid_word <= miss_word;
-  end
-
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(allocate && skid_valid && !port_free));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    32'(outstanding) - 32'(transfer_seen) >= 32'($countones(queue_valid)) + 32'(allocate));
 
   // ===========================================================================
   // Fill-queue reads

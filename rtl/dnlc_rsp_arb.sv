@@ -87,15 +87,17 @@ module dnlc_rsp_arb
       port_valid <= advance;
   end
 
+  // The gate opens whenever a bank has a word, and port_free, which carries
+  // the late rsp_ready, picks load or hold at the D inputs.
   dnlc_clock_gate u_port_gate (
     .clk     (clk),
-    .en      (advance),
+    .en      (head_valid != '0),
     .test_en (scan_en),
     .gclk    (port_clk)
   );
 
   always_ff @(posedge port_clk) begin
-    rsp_data <= pick_data;
+    rsp_data <= port_free ? pick_data : rsp_data;
   end
 
 endmodule

@@ -98,7 +98,8 @@ module dnlc_rsp_channel
   // ---------------------------------------------------------------------------
 
   // A push never meets a full buffer, so the second entry is loaded only
-  // while the head stays.
+  // while the head stays. head_pop carries rsp_ready, so it selects load or
+  // hold at the D inputs and is kept out of both gate enables.
   assign head_valid_next = push || next_valid || (head_valid && !head_pop);
   assign next_valid_next = (next_valid && !head_pop) || (push && head_valid && !head_pop);
 
@@ -115,18 +116,21 @@ module dnlc_rsp_channel
 
   dnlc_clock_gate u_head_gate (
     .clk     (clk),
-    .en      ((push && (!head_valid || head_pop)) || (head_pop && next_valid)),
+    .en      (push || next_valid),
     .test_en (scan_en),
     .gclk    (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_data <= next_valid ? next_data : push_data;
+    if (!head_valid || head_pop)
+      head_data <= next_valid ? next_data : push_data;
   end
 
+  // A push that meets a pop goes to the head, and the copy written here is
+  // left unused, so this entry needs no hold path.
   dnlc_clock_gate u_next_gate (
     .clk     (clk),
-    .en      (push && head_valid && !head_pop),
+    .en      (push && head_valid),
     .test_en (scan_en),
     .gclk    (next_clk)
   );
@@ -136,5 +140,8 @@ module dnlc_rsp_channel
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(push && next_valid));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    !$past(rst_n && head_valid && !head_pop) || (head_valid && head_data == $past(head_data)));
 
 endmodule
