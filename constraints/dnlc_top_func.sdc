@@ -70,3 +70,18 @@ set_input_delay  {*}$ring -max 375 $ring_scan_in
 set_input_delay  {*}$ring -min 0   $ring_scan_in
 set_output_delay {*}$ring -max 375 $ring_scan_out
 set_output_delay {*}$ring -min 0   $ring_scan_out
+
+# Scan chain ends
+if {![info exists ::dnlc_scan_free]} {
+  # The case analysis holds scan_en at 0, so every scan flop takes D and no
+  # value from a scan_in port is captured. Setup is still checked at each bank
+  # scan_in pin and chain head SI pin, because neither the bank's Liberty view
+  # nor the scan flop's default arc is conditioned on scan_en.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+
+  # Each scan_out port is driven only by the last flop of a chain, directly or
+  # through a bank scan_out pin, and is read outside only while scan_en is 1.
+  # The bank's view gives that pin a plain clock-to-output arc, so the case
+  # cannot reach it. Hold stays on both, the same check as in shift.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
