@@ -97,7 +97,7 @@ response. The engine keeps the tags of its outstanding lookups distinct.
 -----------------
 
 Every accepted lookup gets exactly one response, unless a core reset
-intervenes (section 5). Responses may leave in any order.
+intervenes (section 5). Responses do not keep the order of their lookups.
 
 ==========  =======  =====================================================
 field       bits     meaning
@@ -126,6 +126,26 @@ code   status                      child        cache after the response
 
 Code 6 is kept for the plan's status list but is never sent, because an
 invalidation is not answered (section 4.3).
+
+The response port takes the responses of the four banks in round-robin
+order. The bank of a response is the bank field of its lookup's key hash
+(section 3). After a response of bank ``b``, the next response comes from
+the first of banks ``b + 1``, ``b + 2``, ``b + 3`` and ``b`` (modulo 4) that
+has a response waiting, and after a core reset the order starts at bank 0.
+The bank is chosen when the port register takes the response, which is at
+the transfer of the previous response, or as soon as a response is waiting
+while the port is empty. A response stays waiting until it is chosen, so a
+bank with a response waiting is served within four responses. While every
+bank has a response waiting, responses leave bank by bank in the order
+``b + 1``, ``b + 2``, ``b + 3``, ``b``.
+
+Which banks have a response waiting is known at the ports after a hold.
+When ``rsp_valid`` has been high and ``rsp_ready`` low at each of the last 32
+edges, no miss or fill is outstanding, no bank has more than four unanswered
+lookups, and every unanswered lookup is a hit accepted at least 32 edges
+earlier, then every bank with an unanswered lookup other than the one at the
+port has a response waiting. The response at the port was chosen before the
+hold, so these banks bind only the responses after it.
 
 2.4 Miss word
 -------------
@@ -286,8 +306,10 @@ Lookups and invalidations take effect in the order in which the ports
 accepted them, across both ports. Of a lookup and an invalidation accepted at
 the same edge, the invalidation is first. The block keeps this order even
 when a bank has no queue credit: a request waits while an older request from
-the other port waits. Responses, misses and fill answers may leave in any
-order. Misses of one bank leave in the order of their lookups. The miss table
+the other port waits. Responses and fill answers of different lookups
+keep no order among themselves beyond the bank order of section 2.3, and
+misses of different banks keep none. Misses of one bank leave in the order
+of their lookups. The miss table
 grants free entries to the four banks' miss channels in round-robin order,
 so a bank's waiting miss is granted within four grants once an entry is
 free.

@@ -33,6 +33,10 @@ package dnlc_ref_pkg;
   localparam int QUIET_AFTER_F      = 2;
   localparam int OPEN_AFTER_R       = 4;
 
+  // Response order after a hold
+  localparam int ORDER_HOLD         = 32;
+  localparam int ORDER_BANK_LOOKUPS = 4;
+
   localparam int RING_RESET_MIN     = 8;
   localparam int RING_NODES         = 5;
   localparam int RING_LATENCY       = 4;
@@ -326,6 +330,20 @@ package dnlc_ref_pkg;
     if (hit_status == ST_HIT && source_status != ST_FILLED) return 1'b0;
     if (hit_status == ST_NEGATIVE_HIT && source_status != ST_FILLED_NEGATIVE) return 1'b0;
     return source_answer < answer && source_lookup < lookup && !invalidated_between && !reset_between;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Response order
+  // ---------------------------------------------------------------------------
+
+  // First bank after the last one served that has a response waiting, or -1
+  function automatic int round_robin_next(int last, logic [BANKS-1:0] waiting);
+    int bank;
+    for (int step = 1; step <= BANKS; step++) begin
+      bank = (last + step) % BANKS;
+      if (waiting[bank]) return bank;
+    end
+    return -1;
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -465,6 +465,13 @@ module dnlc_tb;
   int             virus_fill_words = 0;
   int             virus_allocations = 0;
 
+  // Response port round robin
+  int               order_last = BANKS - 1;
+  logic [BANKS-1:0] order_waiting = '0;
+  logic [BANKS-1:0] order_found = '0;
+  int               order_hold_edges = 0;
+  int               order_fixed = 0;
+
   bit           previous_rsp_stall = 1'b0;
   logic [79:0]  previous_rsp_data;
   bit           previous_miss_stall = 1'b0;
@@ -1409,6 +1416,44 @@ module dnlc_tb;
       end
     endfunction
 
+    // The response at the port was granted before the banks found during its
+    // hold were known, so they join the check only after it has left.
+    static function void check_response_order(int b, logic [11:0] tag);
+      int expected;
+      expected = round_robin_next(order_last, order_waiting | (BANKS'(1) << b));
+      if (expected != b) begin
+        fail($sformatf("response order: tag %0d of bank %0d sent after bank %0d while bank %0d had a response waiting (round robin, section 2.3)",
+                       tag, b, order_last, expected));
+      end
+      if (order_waiting[b]) order_fixed++;
+      order_waiting[b] = 1'b0;
+      order_waiting |= order_found;
+      order_found = '0;
+      order_last = b;
+    endfunction
+
+    // Banks with a response waiting behind a long hold (section 2.3)
+    static function void find_waiting_banks();
+      int lid;
+      int port_bank;
+      if (rsp_valid && !rsp_ready) order_hold_edges++;
+      else order_hold_edges = 0;
+      if (order_hold_edges < ORDER_HOLD) return;
+      if (open_misses != 0 || open_fills != 0 || entries_busy != 0) return;
+      for (int k = 0; k < BANKS; k++) if (bank_open[k] > ORDER_BANK_LOOKUPS) return;
+      for (int t = 0; t < 4096; t++) begin
+        lid = tag_lookup[t];
+        if (lid < 0) continue;
+        if (lookups[lid].expectation != EXPECT_HIT || edge_count - lookups[lid].cycle < ORDER_HOLD) return;
+      end
+      lid = tag_lookup[rsp_data[79:68]];
+      if (lid < 0) return;
+      port_bank = keys[lookups[lid].key].bank;
+      for (int k = 0; k < BANKS; k++) begin
+        if (int'(bank_open[k]) - int'(k == port_bank) > 0) order_found[k] = 1'b1;
+      end
+    endfunction
+
     static function void accept_response();
       response_word_t word;
       int             lid;
@@ -1436,6 +1481,7 @@ module dnlc_tb;
         fail($sformatf("tag %0d lookup at edge %0d of a certainly cached key got status %0d (section 4.1)",
                        word.tag, lookups[lid].cycle, word.status));
       end
+      check_response_order(b, word.tag);
       if (status_is_hit(word.status)) begin
         check_hit(lid, word);
         if (word.status == ST_HIT) bank_hits[b]++;
@@ -1499,6 +1545,10 @@ module dnlc_tb;
       epoch++;
       epoch_first_inv = invs.size();
       epoch_first_fill = fills.size();
+      order_last = BANKS - 1;
+      order_waiting = '0;
+      order_found = '0;
+      order_hold_edges = 0;
       resets_seen++;
     endfunction
 
@@ -1629,6 +1679,8 @@ module dnlc_tb;
       if (miss_go) accept_miss();
       if (fill_credit && trusted && !core_quiet_window(edge_count)) accept_credit(fill_valid && !core_quiet_window(edge_count));
       if (trusted) virus_count(lookup_go, inv_go, miss_go);
+      if (live && trusted) find_waiting_banks();
+      else order_hold_edges = 0;
       previous_rsp_stall = rsp_valid && !rsp_ready;
       previous_rsp_data = rsp_data;
       previous_miss_stall = miss_valid && !miss_ready;
@@ -3462,6 +3514,7 @@ module dnlc_tb;
       int     cold[$];
       int     first;
       int     mid;
+      int     fixed;
       longint start;
       build_pool(160, 1, MAX_NAME, 6);
       walker_negative = 20;
@@ -3564,6 +3617,36 @@ module dnlc_tb;
         set_pattern(rsp_pattern, PATTERN_HIGH);
         drain(40000);
       end
+
+      // Response order: hits wait in every bank behind a long hold, and
+      // rsp_ready then stays high, rises in short bursts or toggles at random.
+      // Every bank is known to wait after the hold, so the four responses
+      // after the one at the port are fixed in every round.
+      for (int round = 0; round < 6; round++) begin
+        fixed = order_fixed;
+        hot.delete();
+        distinct_keys(ORDER_BANK_LOOKUPS, 1, MAX_NAME, -1, hot);
+        warm(hot, KIND_POSITIVE);
+        set_pattern(rsp_pattern, PATTERN_LOW);
+        foreach (hot[i]) lookup(hot[i], EXPECT_HIT);
+        wait_edges(hot.size() + ORDER_HOLD + 40);
+        case (round % 3)
+          0: set_pattern(rsp_pattern, PATTERN_HIGH);
+          1: begin
+            set_pattern(rsp_pattern, PATTERN_BURSTS, 0, ORDER_HOLD + 24, 3);
+            rsp_pattern.low_min = ORDER_HOLD + 4;
+          end
+          default: set_pattern(rsp_pattern, PATTERN_RANDOM, 50);
+        endcase
+        start = edge_count;
+        while (open_lookups > 0) begin
+          @(negedge clk);
+          if (edge_count - start > 4000) fail($sformatf("response order round %0d: %0d lookups unanswered", round, open_lookups));
+        end
+        if (order_fixed - fixed < BANKS) fail($sformatf("response order round %0d: only %0d responses had a fixed bank", round, order_fixed - fixed));
+        drain();
+      end
+      $display("bench: %0d responses came from the bank that round robin fixed", order_fixed);
 
       // Miss port held while lookups miss
       build_pool(100, 1, MAX_NAME, 0);
