@@ -191,7 +191,7 @@ $(eval $(call stage,top,place,Placement,$(top_STAMPS)/floorplan.done,\
   do-place))
 
 $(eval $(call stage,top,cts,Clock tree,$(top_STAMPS)/place.done,\
-  flow/lib/clock.tcl $(addprefix $(top_DIR)/,clock_pre.tcl clock.tcl),$(TOOL_ROAD),\
+  $(addprefix flow/lib/,clock.tcl clock_leaves.tcl) $(addprefix $(top_DIR)/,clock_pre.tcl clock.tcl),$(TOOL_ROAD),\
   do-cts))
 
 $(eval $(call stage,top,route,Routing,$(top_STAMPS)/cts.done,\

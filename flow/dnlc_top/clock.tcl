@@ -7,9 +7,17 @@
 # before the repair that the tree step skipped.
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib clock.tcl]
+source [file join [file dirname [info script]] .. lib clock_leaves.tcl]
 
-# The SRAM clock buffers join their nearest ungated register leaves
+# The SRAM clock buffers join their nearest ungated register leaves, one
+# level up, so that the SRAMs are clocked with the registers that write them
 clock_attach_buffers $::dnlc_sram_clock_buffers
+clock_lift_buffers $::dnlc_sram_clock_buffers 1
+
+# Registers handed to a distant leaf buffer get one beside them
+clock_split_far_sinks $::env(DNLC_LEAF_REACH)
+detailed_placement
+
 estimate_parasitics -placement
 repair_clock_nets
 

@@ -145,7 +145,17 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/clock.tcl
 # A few picoseconds of hold margin, for flat timing across the hierarchy.
 # With 10 ps, the scan links between neighbouring flops, most of them a
 # little under that, took a buffer each and ran out of buffers (RSZ-0060).
-export HOLD_SLACK_MARGIN      = 4
+# At 4 ps sign-off still read hold 9.2 ps short at FF (run signoff_1). The
+# SRAMs, whose write pins took 3,114 of the 7,554 hold buffers, are now
+# clocked with their writers, which leaves room for 8 ps.
+export HOLD_SLACK_MARGIN      = 8
+
+# A register more than this many um from its leaf buffer gets a buffer of
+# its own leaf's master beside it. The tree builder handed the fill queue's
+# registers at the die's south edge to a leaf buffer 60 to 75 um away (run
+# signoff_1, 118.5 ps of clock slew at TT against 60). At 35 um the flow's
+# slow-corner estimate still read 43 ps on such a leaf.
+export DNLC_LEAF_REACH        = 25
 
 # -----------------------------------------------------------------------------
 # Routing
