@@ -801,6 +801,22 @@ leaf carries a stub to one buffer input instead of the SRAM pin's 25 fF.
 Run bank_route_2 hung the SRAM pins on leaves 30 to 76 um away, and 5
 register clock pins on those leaves had 168.9 ps of slew at TT.
 
+Two steps follow at the top. The spine SRAMs' buffers move one level up,
+onto the net that drives their leaf's buffer. On the leaf the SRAMs were
+clocked about 120 ps after the registers that write them, which sit behind
+clock gates on shorter branches, and their write pins took 3,114 of the
+top's 7,554 hold buffers (run signoff_1, hold-buffer census). Then every
+register that the tree builder handed to a leaf buffer more than 25 um away
+is moved to a new buffer of the leaf buffer's master beside it, driven from
+the leaf buffer's input, so that it keeps its depth in the tree. The tree
+builder hands registers to distant leaves where a region of a gated tree
+holds more registers than a leaf takes. In run signoff_1 the fill queue's
+registers at the die's south edge hung on a leaf buffer 60 to 75 um away,
+with 118.5 ps of clock slew at TT. On the placement of that run, the flow's
+slow-corner estimate read 97.8 ps of clock slew at worst with the tree
+builder's leaves, 43.4 ps with the limit at 35 um (323 buffers added) and
+26.6 ps at 20 um (767 buffers added).
+
 ``ring_clk`` enters at the east edge, crosses the channel to the spine and is
 distributed to the five ring nodes. It is asynchronous to ``clk``, and the
 crossings in the ring nodes are the only paths between the two clocks.
@@ -1009,24 +1025,41 @@ two levels are listed below.
 =======  ===============================  ==========================================
 level    layer                            straps
 =======  ===============================  ==========================================
-top      M9                               three 1.6 um straps of the column's net
+top      M9                               nine 1.96 um straps of the column's net
                                           under every bump column, 5 um apart
-top      M8                               1.6 um VDD and VSS pairs every 25 um,
-                                          under every bump row and halfway between
+top      M8                               1.8 um VDD and VSS straps alternating,
+                                          1 um apart (a pair every 5.6 um)
 top      M7                               0.544 um straps at a 5.4 um pitch over the
                                           whole die, down to the banks' M6 pins
 top      M1, M2, M5, M6                   the spine's own grid, as in the bank
+top      M5                               pairs every 1.08 um over the fill queue
+                                          and 10.8 um on either side of it
 bank     M1 with a copy on M2             rails on every row
 bank     M5 and M6                        straps at a 5.4 um pitch, with the M6
                                           straps as the bank's power pins
 =======  ===============================  ==========================================
+
+Each net's bumps stand 100 um apart along a bump row, so M8 carries the
+current across from the bump columns. M8 and M9 hold power only, and their
+straps are as wide and as close as the kit allows (2 um at most, 1 um apart
+above 1 um width). The first grid, with three 1.6 um M9 straps a column and
+a 1.6 um M8 pair every 25 um, dropped 6.85% of VDD and 6.02% of VSS at the
+virus power in sign-off's analysis of run signoff_1, against the top's share
+of 1.3%. That drop, solved again on the same placement and power with the
+grid rebuilt, fell to 3.3% with the dense M8 and M9, to 1.9% with the M5
+pairs over the fill queue, which drew 11.9 mW through one or two straps of
+each net, and to 1.76% (VDD) and 1.87% (VSS) with the M9 straps at 1.96 um
+and 15 feed points a bump. The worst nodes are then the banks' supply pins
+(9.3 to 13.1 mV) and the fill queue (12.3 mV), so the top's share is not
+met with this bump plan (run top_grid_1).
 
 The vias between M6 and M7 and between M8 and M9 are placed at cut pitches of
 0.078 um and 0.114 um, because the default via arrays break the kit's spacing
 rules for those cuts. The platform gives M8 and M9 no resistance, so the flow
 sets their resistance and capacitance to the values that sign-off takes,
 without which the drop analysis stops. The sources in the top's analysis are
-points spread over each bump's pad, not one point a bump.
+points spread over each bump's 16 um pad, on the three M9 straps under it
+at 2.5 um steps along them, 15 points a bump, not one point a bump.
 
 Way 0's array wires cross way 1's column on M6. Way 0 has 2 x 138 + 267 = 543
 signal pins along the 127.2 um column, which need 543 / (127.2 / 0.064) = 27%

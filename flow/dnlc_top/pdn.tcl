@@ -20,23 +20,46 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# The two-port fill queue is 8.36 um wide and draws 11.9 mW at the virus, so
+# at the 5.4 um pitch one or two straps of each net fed it and it dropped
+# 23 mV. M5 pairs at 1.08 um cover it and 10.8 um on either side.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set left [expr {double([$box xMin]) / $dbu - 10.8}]
+  set width [expr {double([$box xMax] - [$box xMin]) / $dbu + 21.6}]
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 \
+    -offset [expr {$left - 0.78}] -number_of_straps [expr {int($width / 1.08)}]
+}
+
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 over the whole die, down to the banks' M6 pins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.0
 
-# M8 pairs under every bump row and halfway between the rows
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.4 -pitch [expr {$bump_pitch / 2}] \
-  -offset [expr {$bump_first - 3.8}]
+# M8 carries the current across from the bump columns, 100 um apart for each
+# net. It holds power only, so VDD and VSS alternate at the widest strap and
+# spacing that the kit allows (2 um, 1 um for straps over 1 um wide), here
+# 1.8 um and 1 um. With 1.6 um pairs every 25 um the top dropped 6.85%.
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 0.5
 
-# M9 under every bump column, three straps of the column's net. At 3.2 um
-# pitch pdngen dropped every other strap, so they stand 5 um apart.
-foreach strap {-1 0 1} {
-  set centre [expr {$bump_first + $strap * 5.0}]
-  add_pdn_stripe -grid top -layer M9 -nets VDD -width 1.6 -pitch [expr {2 * $bump_pitch}] \
-    -offset [expr {$centre - 0.8}]
-  add_pdn_stripe -grid top -layer M9 -nets VSS -width 1.6 -pitch [expr {2 * $bump_pitch}] \
-    -offset [expr {$centre + $bump_pitch - 0.8}]
+# M9 under every bump column, nine straps of the column's net 5 um apart,
+# so that each net's M9 covers the 40 um band around its columns and every
+# strap under a bump's pad takes current. At 2.5 um pdngen dropped every
+# other strap, and the kit allows no strap over 2 um wide.
+set m9_step 5.0
+set m9_reach 20.0
+for {set step [expr {-int($m9_reach / $m9_step)}]} {$step <= int($m9_reach / $m9_step)} {incr step} {
+  set centre [expr {$bump_first + $step * $m9_step}]
+  add_pdn_stripe -grid top -layer M9 -nets VDD -width 1.96 -pitch [expr {2 * $bump_pitch}] \
+    -offset [expr {$centre - 0.98}]
+  add_pdn_stripe -grid top -layer M9 -nets VSS -width 1.96 -pitch [expr {2 * $bump_pitch}] \
+    -offset [expr {$centre + $bump_pitch - 0.98}]
 }
 
 # The default via arrays break the V6 and V8 spacing rules

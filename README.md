@@ -23,28 +23,19 @@ ImageMagick's `convert`.
 
 ## Status
 
-The design is not signed off. Both levels are laid out at full size from
-the frozen RTL (commit 51ba797) through scan, clock trees, routing and GDS,
-and both have a full `signoff` verdict. The figures below come from run
-signoff_1, a `make signoff` run from a clean checkout with 12 threads: it
-started at commit c05e1b3, stopped at the top's floorplan on a pin-placement
-error, and was resumed in the same build folder at commit 0bfcdff, which
-changes only the top's east pins. Its record is `runs/signoff_1.rst`.
-
-The bank has its `signoff` verdict: SIGNOFF FAIL, with 26 checks passed and
-setup and hold misses of 19.5 and 6.8 ps open (the one failed check,
-`clocks`, was a pending row left with nothing under it). The top's
-floorplan now routes: its global route ends without overflow and keeps the
-clock trunk's non-default rule (run signoff_1, against 30,103 overflows in
-run top_route_1).
-Its detailed route ended with no marker after 7 passes (2 h 07 min at 12
-threads), and its fill and finishing stage followed on the same routed
-database once SLVT fillers were added to its fill list (commit e522202).
-Its GDS, with the four copies of the routed bank, is written; the flow's own
-final report gives -77.3 ps of setup WNS (TNS -309 ps) at SS. The top's `signoff` verdict and the own checks that read it
-(flat timing and skew across the hierarchy, the combined IR drop, the top's
-scan shift, the hand-off views) were not run before this commit; its final
-outline, channel and SLVT check passed.
+The design is not signed off. Both levels were laid out at full size from
+the frozen RTL (commit 51ba797) through scan, clock trees, routing and GDS
+in run signoff_1, a `make signoff` run from a clean checkout with 12
+threads, recorded in `runs/signoff_1.rst`. The bank's `signoff` verdict of
+that run is SIGNOFF FAIL with 26 checks passed, setup and hold of 19.5 and
+6.8 ps open. The routed top's own `signoff` verdict, run afterwards on the
+same database at commit d7b6e4c, is SIGNOFF FAIL with 20 checks passed:
+static IR (6.85% of VDD against the top's share of 1.3%), clock slew and
+port skew, data slew, setup and hold, the gate-level runs (a bank check
+armed before the first reset) and three configuration entries fail, and
+the levels check follows the bank. The causes and the changes made since
+are in the record of run signoff_1; the next full run of both levels
+carries them.
 
 The table compares the targets of the specification with what has been
 measured. Every figure names its run; the runs are recorded in `runs/`.
