@@ -1,6 +1,6 @@
-=====================================
-Run mutants_2: response order check
-=====================================
+=====================================================================
+Run mutants_2: response order and the changed miss and response ports
+=====================================================================
 
 The top's campaigns in run mutants_1 left one survivor that a port can
 show: bit 0 of the response arbiter's round-robin pointer inverted
@@ -19,6 +19,10 @@ rounds in which four hits in every bank wait behind a low ``rsp_ready``,
 which then stays high, rises for one to three cycles after holds of 36 to
 56 cycles, or toggles at random. A round fails unless round robin fixes the
 bank of at least four of its responses, and the run fixed 46 in all.
+
+The change to the miss and response ports that followed (specification,
+sections 3.3 and 13) then got the bench cases of sections 4 and 5, and both
+levels' campaigns were repeated on it (section 6).
 
 1 Campaign
 ==========
@@ -82,10 +86,172 @@ second with the line below.
     bank 2 had a response waiting (round robin, section 2.3)
     [test backpressure, edge 19159, time 17970673]
 
-3 Not run
-=========
+3 Not run on commit 99e50dd
+===========================
 
 The bank's bench passed its twelve runs on the same tree (``--only
 design,bench``), but the bank's mutant campaign and its coverage were not
 repeated, and no gate-level simulation was run. The lock check had no lock
 folder to compare with.
+
+4 Cases for the changed ports
+=============================
+
+After the change, ``miss_ready`` only selects between shifting and holding
+the three words of the miss port queue (the port register and two skid
+entries), and the miss table's grant counts a miss until its transfer has
+been registered. ``rsp_ready`` likewise only selects load or hold at the
+response port register and the response buffers. The cases below were added
+to the named runs, and every check in them is one that the interface
+specification states at the ports. The twelve run names are unchanged.
+
+=====================  ================================================================
+run                    cases
+=====================  ================================================================
+``test=backpressure``  Miss port sweep: 0 to 4 fresh misses of several banks, short and
+                       long names, wait with ``miss_ready`` low, then a probe miss
+                       follows and ``miss_ready`` rises from 2 edges before to 2 edges
+                       after the first edge at which the probe's word can transfer.
+                       It then gives single cycles two cycles apart, toggles every
+                       cycle, or stays high (75 cases). Three floods of five misses in
+                       every bank are held for 150 cycles, so that the port fills and
+                       every bank's miss channel stalls, and are released toggling,
+                       in single cycles or at random. Every lookup must send exactly
+                       one miss word and be answered, and each bank's words must
+                       leave in lookup order (section 4.4).
+``test=backpressure``  Response refill: after a hold has fixed the round-robin order,
+                       every bank gets eight more hits while ``rsp_ready`` toggles
+                       every cycle, rises one cycle in three, falls one cycle in
+                       three, or is drawn at 30%. The round-robin check and the
+                       exactly-once scoreboard stay on, and a round fails unless four
+                       responses had a fixed bank.
+``test=reset_core``    A core reset whose edge F + 1 falls at every edge from a fresh
+                       lookup's transfer to two edges past its miss word's transfer,
+                       short and long names (29 resets). One to three words parked
+                       with ``miss_ready`` low, which rises at edge X, and F + 1 at
+                       X - 1 up to one edge past the last word's transfer (12
+                       resets). A fill arriving 0 to 8 edges before F (9 resets).
+                       Each lookup accepted by F + 1 must get no response and send no
+                       miss word after F + 1, fills of earlier misses are dropped, and
+                       a fresh lookup and an invalidation are offered at R + 4
+                       (section 5.1).
+``test=inv_race``      An invalidation of K while K's miss word waits with 0, 1 or 2
+                       words ahead of it and ``miss_ready`` low, or from 2 edges
+                       before to 2 edges after the first edge at which K's word can
+                       transfer. Behind three words K waits in its bank instead.
+                       Positive and negative fills (48 cases). K's fill must be
+                       answered 5 or 8, and a later lookup of K must miss
+                       (section 4.2).
+=====================  ================================================================
+
+A copy of the bench outside the repository that read the miss table's
+queue showed that the sweep reaches all twelve reachable combinations of
+queue occupancy (0 to 3), allocation and transfer, with 1,604 cycles at
+three words waiting. In the same way, the resets of ``test=reset_core``
+met one, two and three words in the queue, a transfer at F + 1, an
+assembly beat and an allocation, and the invalidations of
+``test=inv_race`` met the key's word at queue positions 0, 1 and 2 with
+``miss_ready`` low.
+
+The interface specification states no rate for the miss port. The bench
+therefore prints the rate, from the first word until the 32 miss entries
+are taken with ``miss_ready`` held high and the walker holding its fills,
+and does not judge it. It printed the lines below, against the three short
+misses every four cycles of the specification, section 3.3.
+
+::
+
+    bench: miss port sent 31 words in 41 cycles with miss_ready high (756 per 1000), names of 1 to 16 bytes
+    bench: miss port sent 31 words in 62 cycles with miss_ready high (500 per 1000), names of 17 to 32 bytes
+
+5 Planted faults
+================
+
+Each case was run against copies of the RTL outside the repository, each
+with one fault planted by hand. The copies were built without the RTL's own
+assertions, as the mutant check builds them, so that only the bench could
+fail. Each copy was run twice: once with the committed bench, and once with
+a copy of the bench that runs the new cases first in their run, which shows
+that the new cases catch the fault without the rest of the run. The table
+lists the faults and the failing line of the second form.
+
+====================================  =================  ===================================================================
+fault                                 run                failing line (new cases first)
+====================================  =================  ===================================================================
+grant counts a word as sent while it  backpressure       watchdog: no transfer on any port while work is open
+is only offered, so queue entry 2 is                     (edge 5649)
+overwritten (``transfer_seen``
+takes ``miss_valid``)
+queue entries load without the hold   backpressure       miss_valid or miss_data changed before the transfer (edge 3882)
+select
+``queue_valid`` not cleared by the    reset_core         core reset: port output high at edge F+34 (ready 00, rsp_valid 0,
+core reset                                               miss_valid 1, fill_credit 0) (edge 1097)
+invalidation match skips an entry     inv_race           tag 1367 status 3 breaks the coherence rule of section 4.2
+whose word waits in the port queue                       (lookup 171, fill 241, answer 257, invalidated before fill 1)
+response buffer head loaded without   backpressure       response with tag 1467 matches no open lookup (edge 425)
+its hold select
+response port register loaded         backpressure       rsp_valid or rsp_data changed before the transfer (edge 260)
+without ``port_free``
+====================================  =================  ===================================================================
+
+With the committed bench, every copy failed as well. The reset fault failed
+only in the new reset cases (edge 6513), and the invalidation fault was
+already caught by an older case of ``test=inv_race`` (edge 27771). A
+seventh copy, in which the grant saw each transfer two edges late, passed
+every run. It lowers the short-name rate from 756 to 607 words per 1000
+cycles and changes nothing else at the ports, so no port check can catch it
+while the interface specification states no miss rate.
+
+6 Campaigns on the changed ports
+================================
+
+Both levels ran ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage -j 4`` and then ``--only mutants -j 4`` on the
+working tree on top of commit ea7ee7d, whose RTL is that of commit 43da0d4,
+with the command's default draw. The lock check had no lock folder to
+compare with. The results are listed
+below.
+
+=========================  =======================  =======================
+figure                     ``dnlc_top``             ``dnlc_bank``
+=========================  =======================  =======================
+bench                      12 of 12 runs pass       12 of 12 runs pass
+run time, twelve runs      12.0 s (11.0 s before)   12.9 s
+lines                      821 of 821               429 of 429
+branches                   352 of 352               197 of 197
+mutants, all modules       28 of 30 (93.3%)         28 of 30 (93.3%), two
+                                                    set aside by rule
+mutants, control logic     19 of 20 (95%)           19 of 20 (95%), one
+                                                    proved equivalent
+mutant check time          449 s                    159 s
+=========================  =======================  =======================
+
+The run time is the sum of the twelve runs' wall times in the bench check,
+on a busy machine, against the limit of 40 s.
+
+The new cases lengthened ``test=backpressure`` from 23,165 to 34,327 edges,
+``test=reset_core`` from 21,896 to 28,261 edges (43 to 93 core resets) and
+``test=inv_race`` from 50,585 to 57,483 edges.
+
+The top's survivors are the three of run mutants_1, section 2: the
+fill-buffer ``allocated`` flag (number 5), name-compare length bit 2 stuck
+at 1 (number 14) and ``e3_tag_read`` stuck at 1 (number 102). The bank's
+are the three of run mutants_1, section 3: the fill set-busy compare stuck
+at 1 (number 5), a name-compare byte-used bit stuck at 1 (number 6) and
+``!rsp_valid`` stuck at 0 in the response FIFO's free term (number 108),
+which leaves the term equal to ``rsp_ready``. None of this logic changed,
+and the arguments given there still hold. Six mutants of the top's draw
+fell in the three changed files, and all were caught (numbers 1, 3, 15,
+21, 93 and 105). Three of them lie in the changed response buffers and
+port register logic (15, 21 and 105), and none in the miss port queue or
+the grant count, for which the planted faults of section 5 stand in.
+
+7 Open
+======
+
+The interface specification states no rate for the miss port and none for
+responses while ``rsp_ready`` toggles. A fault that only slows the grant,
+such as the late count of section 5, or the bank's survivor 108, therefore
+passes the bench, and stating these rates would make both testable. No
+gate-level simulation was run, and no second draw (``--seed``) was tried
+on the changed logic.

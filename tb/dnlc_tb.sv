@@ -472,6 +472,9 @@ module dnlc_tb;
   int               order_hold_edges = 0;
   int               order_fixed = 0;
 
+  // Levels of miss_ready planned for given edges, ahead of miss_pattern
+  bit               miss_ready_plan [longint];
+
   bit           previous_rsp_stall = 1'b0;
   logic [79:0]  previous_rsp_data;
   bit           previous_miss_stall = 1'b0;
@@ -1984,6 +1987,10 @@ module dnlc_tb;
 
       next_rsp_ready = pattern_next(rsp_pattern);
       next_miss_ready = pattern_next(miss_pattern);
+      if (miss_ready_plan.exists(edge_count + 1)) begin
+        next_miss_ready = miss_ready_plan[edge_count + 1];
+        miss_ready_plan.delete(edge_count + 1);
+      end
       walker_drive();
     endfunction
 
@@ -2381,6 +2388,7 @@ module dnlc_tb;
       key_held.delete();
       set_pattern(rsp_pattern, PATTERN_HIGH);
       set_pattern(miss_pattern, PATTERN_HIGH);
+      miss_ready_plan.delete();
       walker_delay_min = 1;
       walker_delay_max = 8;
       walker_percent = 100;
@@ -2472,6 +2480,60 @@ module dnlc_tb;
       fill.index = index;
       fill.generation = generation;
       directed_fills.push_back(fill);
+    endfunction
+
+    static function void plan_miss_ready(longint from_edge, int count, bit level);
+      for (longint e = from_edge; e < from_edge + count; e++) miss_ready_plan[e] = level;
+    endfunction
+
+    // Edges from a lookup's transfer to its miss word's transfer, in an idle
+    // block with miss_ready high
+    static task miss_latency(int min_length, int max_length, output int edges);
+      int kid;
+      int lid;
+      int mid;
+      int first_lookup;
+      int first_miss;
+      drain();
+      kid = random_key(min_length, max_length, -1, -1);
+      first_lookup = lookups.size() - 1;
+      first_miss = misses.size() - 1;
+      lookup(kid, EXPECT_MISS);
+      wait_accepted(kid, first_lookup, lid);
+      wait_miss(kid, first_miss, mid);
+      edges = int'(misses[mid].cycle - lookups[lid].cycle);
+      drain();
+    endtask
+
+    // Every lookup from first_lookup on is the only lookup of a fresh key.
+    // Each must have sent exactly one miss word and been answered, and the
+    // words of one bank must have left in the order of their lookups.
+    static function void check_miss_words(int first_lookup, int first_miss, string label);
+      int words [int];
+      int sent [BANKS][$];
+      int looked [BANKS][$];
+      int kid;
+      for (int i = first_miss; i < misses.size(); i++) begin
+        kid = misses[i].key;
+        words[kid] = words.exists(kid) ? words[kid] + 1 : 1;
+        sent[misses[i].bank].push_back(kid);
+      end
+      for (int i = first_lookup; i < lookups.size(); i++) begin
+        kid = lookups[i].key;
+        if (!words.exists(kid)) fail($sformatf("%s: lookup at edge %0d sent no miss word", label, lookups[i].cycle));
+        if (words[kid] != 1) fail($sformatf("%s: lookup at edge %0d sent %0d miss words", label, lookups[i].cycle, words[kid]));
+        if (lookups[i].state != 1) fail($sformatf("%s: lookup at edge %0d never answered", label, lookups[i].cycle));
+        looked[keys[kid].bank].push_back(kid);
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (sent[b].size() != looked[b].size()) fail($sformatf("%s: bank %0d sent %0d miss words for %0d lookups", label, b,
+                                                               sent[b].size(), looked[b].size()));
+        foreach (sent[b][i]) begin
+          if (sent[b][i] != looked[b][i]) begin
+            fail($sformatf("%s: miss word %0d of bank %0d is not that of its lookup %0d (section 4.4)", label, i, b, i));
+          end
+        end
+      end
     endfunction
 
     // Keys in distinct sets, count per bank
@@ -3257,6 +3319,66 @@ module dnlc_tb;
       drain();
     endtask
 
+    // An invalidation of K accepted while K's miss word waits at the miss
+    // port behind ahead other words with miss_ready low (step -3), or step
+    // edges from the edge at which K's word can first transfer once
+    // miss_ready rises. Behind three words K waits in its bank instead. K's
+    // fill must not be cached (section 4.2) and a later lookup of K misses.
+    static task parked_inv_case(int ahead, int step, int kind);
+      int     kid;
+      int     lid;
+      int     mid;
+      int     first_lookup;
+      int     first_miss;
+      bit     long_name;
+      bit     found;
+      longint rise;
+      longint inv_edge;
+      first_lookup = lookups.size() - 1;
+      first_miss = misses.size() - 1;
+      walker_delay_min = 4;
+      walker_delay_max = 20;
+      set_pattern(miss_pattern, PATTERN_LOW);
+      for (int i = 0; i < ahead; i++) begin
+        long_name = (i + kind) % 2 == 1;
+        lookup(random_key(long_name ? SHORT_NAME + 1 : 1, long_name ? MAX_NAME : SHORT_NAME, (step + i + 8) % BANKS, -1), EXPECT_MISS);
+      end
+      long_name = (ahead + step + 8) % 2 == 1;
+      kid = random_key(long_name ? SHORT_NAME + 1 : 1, long_name ? MAX_NAME : SHORT_NAME, (step + ahead + 9) % BANKS, -1);
+      key_kind[kid] = kind;
+      lookup(kid, EXPECT_MISS);
+      wait_edges(40);
+
+      if (step < -2) begin
+        inv_edge = edge_count + 4;
+        invalidate(kid, inv_edge);
+        wait_edges(20);
+        set_pattern(miss_pattern, PATTERN_HIGH);
+      end else begin
+        rise = edge_count + 6;
+        plan_miss_ready(edge_count + 2, int'(rise - edge_count - 2), 1'b0);
+        set_pattern(miss_pattern, PATTERN_HIGH);
+        inv_edge = rise + ahead + step;
+        invalidate(kid, inv_edge);
+      end
+      wait_miss(kid, first_miss, mid);
+      wait_until(inv_edge + 1);
+      found = 1'b0;
+      foreach (invs[i]) if (invs[i].key == kid && invs[i].cycle == inv_edge) found = 1'b1;
+      if (!found) fail($sformatf("parked miss: invalidation not accepted at its planned edge %0d", inv_edge));
+      drain();
+      key_kind.delete(kid);
+
+      wait_accepted(kid, first_lookup, lid);
+      if (fills[misses[mid].fill].cycle < inv_edge) fail("bench: fill sent before the invalidation of its key");
+      if (status_is_cached(fills[misses[mid].fill].status)) begin
+        fail($sformatf("invalidation at edge %0d of a key whose miss word left at edge %0d (lookup at edge %0d, %0d words ahead): fill was cached (section 4.2)",
+                       inv_edge, misses[mid].cycle, lookups[lid].cycle, ahead));
+      end
+      lookup(kid, EXPECT_MISS);
+      drain();
+    endtask
+
     static task test_inv_race();
       int kid;
       int mid;
@@ -3302,6 +3424,15 @@ module dnlc_tb;
 
       overtake_cases(0, 1);
       overtake_cases(3, 2);
+
+      // Invalidation while the key's miss word waits at the miss port
+      if (verbose) $display("bench: parked invalidation sweep from edge %0d", edge_count);
+      for (int ahead = 0; ahead <= 3; ahead++) begin
+        for (int step = -3; step <= 2; step++) begin
+          parked_inv_case(ahead, step, KIND_POSITIVE);
+          parked_inv_case(ahead, step, KIND_NEGATIVE);
+        end
+      end
 
       // Fills of one set back to back, every order, short and long names
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -3503,6 +3634,109 @@ module dnlc_tb;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Miss port ready sweep
+    // ---------------------------------------------------------------------------
+
+    // Misses of fresh keys wait at the miss port with miss_ready low, and a
+    // probe miss follows. Then miss_ready rises at the probe's latency plus
+    // the offset after its lookup, so that offset 0 is the first edge at
+    // which its word could transfer in an idle block. Shape 0 gives single
+    // cycles of ready two cycles apart, shape 1 toggles it every cycle and
+    // shape 2 holds it high.
+    static task miss_port_case(int ahead, int offset, int shape, int latency_short, int latency_long);
+      int     first_lookup;
+      int     first_miss;
+      int     latency;
+      bit     long_name;
+      longint probe_edge;
+      longint rise;
+      first_lookup = lookups.size();
+      first_miss = misses.size();
+      walker_delay_min = 2;
+      walker_delay_max = 20;
+      set_pattern(miss_pattern, PATTERN_LOW);
+      for (int i = 0; i < ahead; i++) begin
+        long_name = (i + shape) % 2 == 1;
+        lookup(random_key(long_name ? SHORT_NAME + 1 : 1, long_name ? MAX_NAME : SHORT_NAME, (shape + i) % BANKS, -1), EXPECT_MISS);
+      end
+      wait_edges(40);
+
+      long_name = (offset + ahead + 2) % 2 == 1;
+      latency = long_name ? latency_long : latency_short;
+      probe_edge = edge_count + 4;
+      lookup(random_key(long_name ? SHORT_NAME + 1 : 1, long_name ? MAX_NAME : SHORT_NAME, (shape + ahead) % BANKS, -1),
+             EXPECT_MISS, probe_edge);
+      rise = probe_edge + latency + offset;
+      plan_miss_ready(edge_count + 2, int'(rise - edge_count - 2), 1'b0);
+      for (int i = 0; i < 36 && shape < 2; i++) plan_miss_ready(rise + i, 1, i % (shape == 0 ? 3 : 2) == 0);
+      set_pattern(miss_pattern, PATTERN_HIGH);
+      wait_until(rise + 40);
+      drain();
+      check_miss_words(first_lookup, first_miss, $sformatf("miss port, %0d ahead, offset %0d, shape %0d", ahead, offset, shape));
+    endtask
+
+    // Five misses in every bank, held until the port is full and every
+    // bank's miss channel stalls, then released toggling every cycle, in
+    // single cycles of ready, or at random
+    static task miss_port_flood(int shape);
+      int  first_lookup;
+      int  first_miss;
+      bit  long_name;
+      first_lookup = lookups.size();
+      first_miss = misses.size();
+      set_pattern(miss_pattern, PATTERN_LOW);
+      for (int i = 0; i < 5 * BANKS; i++) begin
+        long_name = i % 3 == shape;
+        lookup(random_key(long_name ? SHORT_NAME + 1 : 1, long_name ? MAX_NAME : SHORT_NAME, i % BANKS, -1), EXPECT_MISS);
+      end
+      wait_edges(150);
+      case (shape)
+        0: set_pattern(miss_pattern, PATTERN_BURSTS, 0, 1, 1);
+        1: begin
+          set_pattern(miss_pattern, PATTERN_BURSTS, 0, 4, 1);
+          miss_pattern.low_min = 2;
+        end
+        default: set_pattern(miss_pattern, PATTERN_RANDOM, 50);
+      endcase
+      wait_edges(200);
+      drain();
+      check_miss_words(first_lookup, first_miss, $sformatf("miss port flood %0d", shape));
+    endtask
+
+    // Words a cycle at the miss port with miss_ready held high, from the
+    // first word until all 32 miss entries are taken. The interface states
+    // no miss rate, so the figure is printed and not judged.
+    static task miss_port_rate(int min_length, int max_length);
+      int     first_miss;
+      longint span;
+      drain();
+      walker_hold = 1'b1;
+      first_miss = misses.size();
+      for (int i = 0; i < 48; i++) lookup(random_key(min_length, max_length, i % BANKS, -1), EXPECT_MISS);
+      wait_misses(MISS_ENTRIES);
+      span = misses[first_miss + MISS_ENTRIES - 1].cycle - misses[first_miss].cycle;
+      $display("bench: miss port sent %0d words in %0d cycles with miss_ready high (%0d per 1000), names of %0d to %0d bytes",
+               MISS_ENTRIES - 1, span, 1000 * (MISS_ENTRIES - 1) / span, min_length, max_length);
+      drain(40000);
+    endtask
+
+    static task miss_port_sweep();
+      int latency_short;
+      int latency_long;
+      miss_latency(1, SHORT_NAME, latency_short);
+      miss_latency(SHORT_NAME + 1, MAX_NAME, latency_long);
+      if (verbose) $display("bench: miss port sweep from edge %0d, miss latency %0d and %0d", edge_count, latency_short, latency_long);
+      for (int ahead = 0; ahead <= 4; ahead++) begin
+        for (int offset = -2; offset <= 2; offset++) begin
+          for (int shape = 0; shape < 3; shape++) miss_port_case(ahead, offset, shape, latency_short, latency_long);
+        end
+      end
+      for (int shape = 0; shape < 3; shape++) miss_port_flood(shape);
+      miss_port_rate(1, SHORT_NAME);
+      miss_port_rate(SHORT_NAME + 1, MAX_NAME);
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Backpressure on every port
     // ---------------------------------------------------------------------------
 
@@ -3646,6 +3880,40 @@ module dnlc_tb;
         if (order_fixed - fixed < BANKS) fail($sformatf("response order round %0d: only %0d responses had a fixed bank", round, order_fixed - fixed));
         drain();
       end
+
+      // Refill under a toggling rsp_ready: once the hold has fixed the order,
+      // every bank gets eight more hits, so the response buffers refill
+      // while rsp_ready toggles every cycle, rises one cycle in three, falls
+      // one cycle in three, or is drawn at random
+      for (int round = 0; round < 4; round++) begin
+        fixed = order_fixed;
+        hot.delete();
+        distinct_keys(ORDER_BANK_LOOKUPS, 1, MAX_NAME, -1, hot);
+        warm(hot, KIND_POSITIVE);
+        set_pattern(rsp_pattern, PATTERN_LOW);
+        foreach (hot[i]) lookup(hot[i], EXPECT_HIT);
+        wait_edges(hot.size() + ORDER_HOLD + 40);
+        case (round)
+          0: set_pattern(rsp_pattern, PATTERN_BURSTS, 0, 1, 1);
+          1: begin
+            set_pattern(rsp_pattern, PATTERN_BURSTS, 0, 2, 1);
+            rsp_pattern.low_min = 2;
+          end
+          2: begin
+            set_pattern(rsp_pattern, PATTERN_BURSTS, 0, 1, 2);
+            rsp_pattern.high_min = 2;
+          end
+          default: set_pattern(rsp_pattern, PATTERN_RANDOM, 30);
+        endcase
+        for (int i = 0; i < 2 * hot.size(); i++) lookup(hot[i % hot.size()], EXPECT_HIT);
+        start = edge_count;
+        while (open_lookups > 0 || lookup_queue.size() > 0 || lkp_valid) begin
+          @(negedge clk);
+          if (edge_count - start > 4000) fail($sformatf("response refill round %0d: %0d lookups unanswered", round, open_lookups));
+        end
+        if (order_fixed - fixed < BANKS) fail($sformatf("response refill round %0d: only %0d responses had a fixed bank", round, order_fixed - fixed));
+        drain();
+      end
       $display("bench: %0d responses came from the bank that round robin fixed", order_fixed);
 
       // Miss port held while lookups miss
@@ -3658,6 +3926,8 @@ module dnlc_tb;
       set_pattern(miss_pattern, PATTERN_BURSTS, 0, 8, 3);
       wait_edges(600);
       drain(40000);
+
+      miss_port_sweep();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3968,6 +4238,118 @@ module dnlc_tb;
       end
     endtask
 
+    // Core reset whose first low sample is at edge first. A lookup of a
+    // fresh key in the bank and an invalidation of kid wait at the ports
+    // through the reset, so that both are offered at R + 4.
+    static task reset_at(longint first, int bank, int kid);
+      if (edge_count >= first) fail("bench planned a core reset in the past");
+      wait_until(first - 1);
+      rst_n = 1'b0;
+      wait_edges(4);
+      lookup(random_key(1, MAX_NAME, bank, -1), EXPECT_MISS);
+      invalidate(kid);
+      expect_open_lookup = 1'b1;
+      expect_open_inv = 1'b1;
+      wait_edges(CORE_RESET_MIN - 4);
+      rst_n = 1'b1;
+      while (open_edge == NEVER) @(negedge clk);
+      if (reset_f != first) fail($sformatf("bench: core reset sampled at edge %0d, planned at %0d", reset_f, first));
+    endtask
+
+    // A lookup of kid accepted by edge F + 1 is lost, and its miss word may
+    // not leave after F + 1 (section 5.1)
+    static function void check_reset_lost(int kid);
+      bit later;
+      later = 1'b0;
+      foreach (lookups[i]) begin
+        if (lookups[i].key != kid) continue;
+        if (lookups[i].cycle > reset_f + 1) later = 1'b1;
+        else if (lookups[i].state != 2) fail($sformatf("core reset at edge %0d: lookup at edge %0d not lost", reset_f, lookups[i].cycle));
+      end
+      foreach (misses[i]) begin
+        if (!later && misses[i].key == kid && misses[i].cycle > reset_f + 1) begin
+          fail($sformatf("core reset at edge %0d: miss word of a lost lookup sent at edge %0d", reset_f, misses[i].cycle));
+        end
+      end
+    endfunction
+
+    // Lookup of a fresh key at edge t, F + 1 at t + delay: the reset meets
+    // the lookup in its bank, its miss in assembly or at the port, at its
+    // transfer, or at the walker, whose fill then arrives after the reset
+    static task reset_miss_case(bit long_name, int delay);
+      int     kid;
+      longint start;
+      kid = random_key(long_name ? SHORT_NAME + 1 : 1, long_name ? MAX_NAME : SHORT_NAME, delay % BANKS, -1);
+      walker_hold = 1'b1;
+      start = edge_count + 4;
+      lookup(kid, EXPECT_MISS, start);
+      reset_at(start + delay - 1, keys[kid].bank, kid);
+      wait_until(open_edge + 20);
+      drain();
+      check_reset_lost(kid);
+    endtask
+
+    // Position + 1 words park at the miss port with miss_ready low, which
+    // rises at edge X. F + 1 is X + step, so the reset meets the last word
+    // at the port with ready low, in each place of the queue, at its
+    // transfer and after it.
+    static task reset_parked_case(int position, int step);
+      int     parked[$];
+      bit     long_name;
+      longint rise;
+      walker_hold = 1'b1;
+      set_pattern(miss_pattern, PATTERN_LOW);
+      for (int i = 0; i <= position; i++) begin
+        long_name = (i + step + 2) % 2 == 1;
+        parked.push_back(random_key(long_name ? SHORT_NAME + 1 : 1, long_name ? MAX_NAME : SHORT_NAME,
+                                    (position + step + i + 4) % BANKS, -1));
+        lookup(parked[i], EXPECT_MISS);
+      end
+      wait_edges(40);
+      rise = edge_count + 6;
+      plan_miss_ready(edge_count + 2, int'(rise - edge_count - 2), 1'b0);
+      set_pattern(miss_pattern, PATTERN_HIGH);
+      reset_at(rise + step - 1, keys[parked[position]].bank, parked[position]);
+      wait_until(open_edge + 20);
+      drain();
+      foreach (parked[i]) check_reset_lost(parked[i]);
+    endtask
+
+    // The fill of a sent miss arrives lead edges before F, so that the reset
+    // meets it in the fill queue or on its way to the bank
+    static task reset_fill_case(int lead);
+      int     kid;
+      int     mid;
+      int     first_miss;
+      longint first;
+      kid = random_key(1, MAX_NAME, lead % BANKS, -1);
+      walker_hold = 1'b1;
+      first_miss = misses.size() - 1;
+      lookup(kid, EXPECT_MISS);
+      wait_miss(kid, first_miss, mid);
+      first = edge_count + 12;
+      directed_fill(mid, first - lead, lead % 2 == 0 ? KIND_POSITIVE : KIND_NEGATIVE);
+      reset_at(first, keys[kid].bank, kid);
+      wait_until(open_edge + 20);
+      drain();
+      check_reset_lost(kid);
+    endtask
+
+    static task reset_miss_sweep();
+      int latency_short;
+      int latency_long;
+      miss_latency(1, SHORT_NAME, latency_short);
+      miss_latency(SHORT_NAME + 1, MAX_NAME, latency_long);
+      if (verbose) $display("bench: miss reset sweep from edge %0d", edge_count);
+      walker_return_old = 1'b1;
+      for (int delay = 0; delay <= latency_short + 2; delay++) reset_miss_case(1'b0, delay);
+      for (int delay = 0; delay <= latency_long + 2; delay++) reset_miss_case(1'b1, delay);
+      for (int position = 0; position < 3; position++) begin
+        for (int step = -1; step <= position + 1; step++) reset_parked_case(position, step);
+      end
+      for (int lead = 0; lead <= 8; lead++) reset_fill_case(lead);
+    endtask
+
     static task test_reset_core();
       int lengths [10] = '{CORE_RESET_MIN, CORE_RESET_MIN, 47, CORE_RESET_MIN, 64, CORE_RESET_MIN, 33, CORE_RESET_MIN, 40, CORE_RESET_MIN};
       int group[$];
@@ -3979,6 +4361,7 @@ module dnlc_tb;
         for (int i = 1; i < 4; i++) group.push_back(random_key(1, SHORT_NAME, bank, keys[group[0]].set));
         for (int offset = 3; offset <= 10; offset++) fill_buffer_reset(group, offset);
       end
+      reset_miss_sweep();
 
       build_pool(120, 1, MAX_NAME, 4);
       walker_negative = 15;
