@@ -103,11 +103,66 @@ SS. The project's final floorplan check (``make own-checks-top``) passed:
 channel 9.46 um, gaps 2.00 to 2.11 um, SLVT 2.3% of the top's 56,116 cells
 and 12.4% of the chip's 193,580.
 
-3 What was not run
-==================
+3 The routed top's verdict
+==========================
 
-The top's ``signoff`` verdict and the project's checks that read it (the
-top's scan shift on the final netlist, flat timing and skew across the
-hierarchy, the combined IR drop, the hand-off views) were not run on this
-top before the session ended: they are the next steps, from its routed
-database.
+``signoff run signoff/dnlc_top.toml -j 8`` ran on the routed top of this run
+at commit d7b6e4c, in the same build folder, in 48 min. Its verdict is
+SIGNOFF FAIL with 20 checks passed (placement, size, design, grid, bench,
+parasitics, equiv, corners, coverage, macros, power, rtl, lvs, routing,
+exceptions, constrained, sdc, mutants, drc and goals). The failing items
+are listed below by class, with their cause.
+
+==============================  ===========================================  =========================================
+class                           sign-off's figure                            cause and what followed
+==============================  ===========================================  =========================================
+static IR                       6.85% VDD at the fill queue, 6.02% VSS at    M8 carried the current 50 um across from
+                                ``u_bank1``, against 1.3%                    each net's bump columns on a 1.6 um pair
+                                                                             every 25 um; dense M8 and M9 since
+                                                                             (run top_grid_1)
+clock slew at TT                118.5 ps at the fill queue's registers,      leaf buffers 60 to 75 um from their
+                                47 of 11,354 pins over 60 ps                 registers; registers of distant leaves
+                                                                             moved to new leaf buffers since
+port skew at SS and TT          64.7 ps and 48.2 ps at the fill queue's      the same distant leaves
+                                header registers, against 46.9 ps
+data slew at SS                 362 ps at ``u_fill_queue/_08864_/Y``,        not yet read
+                                20 pins over 320 ps
+setup at SS                     -88.7 ps from ``miss_ready`` at clock-gate   gate enables from port readies; RTL change
+                                enables (68 endpoints)                       43da0d4; -34.3 ps on scan inputs, cut in
+                                                                             ``func`` by commit 5bbac20
+hold at FF                      -9.2 ps from ``skid_word`` to ``miss_data``  the miss port, rebuilt by commit 43da0d4;
+                                (38 endpoints)                               hold margin 8 ps
+gate-level runs                 every run stopped at the bank queue's        bank checks not armed by reset; commit
+                                bound check at time 0                        ea7ee7d
+structure                       12 unread inputs (``inv_data[311:300]``)     the invalidation's tag, unused by the
+                                                                             interface specification; listed since
+crossings                       the shift-mode reset entry matched nothing   sign-off does not search shift; removed
+levels                          the bank's run says FAIL                     follows the bank
+record                          no row for ``dnlc_top`` in the run table     a run with ``--record`` is still to come
+==============================  ===========================================  =========================================
+
+The project's own checks then ran on this top and the bank of section 1.
+The hand-off views were written (20 views, manifest at d7b6e4c). The
+others failed:
+
+=========================  ==========================================================
+check                      figure
+=========================  ==========================================================
+flat timing, setup SS      -77.2 ps, 41 endpoints (func)
+flat timing, hold          -69.2 ps at SS (595 endpoints), -46.9 ps at FF (928), from
+                           ``inv_data`` and ``fill_data`` into the top's input
+                           registers, and -8.4 ps from the banks' outputs into the
+                           miss table and the response channels
+clock skew, partition      117.5 ps at SS and 83.7 ps at FF over 8,107 sinks, from
+                           the set-state registers (434 ps) to the child arrays'
+                           clock pins (620 ps)
+clock skew, hierarchy      211.1 ps at SS and 134.4 ps at FF; the top's registers
+                           average 652 ps at SS and the banks' 536 ps
+combined IR, 1.25 times    8.4% on a rail and 8.1% at a clock buffer, against 3% and
+                           2%, almost all of it the top's drop
+=========================  ==========================================================
+
+The partition skew counts the SRAM clock pins, which hang one buffer after
+a register leaf, and the hierarchy skew shows that the top's register tree
+ends about 115 ps after the banks' registers. Neither is closed by the
+changes so far apart from the top's SRAM clocks.
