@@ -21,6 +21,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
 
+# The banks' clock pins wait for the top's registers, less the banks' own
+# insertion delay, so that the registers of both levels are clocked together
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_delay_partitions dnlc_bank clk $::env(BANK_VIEWS)/dnlc_bank_slow.lib BUFx4f_ASAP7_75t_L
+
 set ::clock_tree_built 1
 read_sdc $::env(DNLC_SDC_FILE)
 set_propagated_clock [all_clocks]

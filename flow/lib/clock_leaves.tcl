@@ -125,3 +125,75 @@ proc clock_lift_buffers {buffers levels} {
     puts "clock: [lindex $entry 0] lifted to [$net getName]"
   }
 }
+
+# After the tree and with propagated clocks: a chain of buffers ahead of the
+# clock pin of every instance of the given master, until that pin's arrival
+# plus the partition's own insertion delay reaches the mean arrival at the
+# top's registers of the same clock. The insertion delay is the middle of
+# the min and max clock-tree-path arcs of the pin in the partition's slow
+# Liberty view. The tree builder left the banks' registers about 115 ps
+# ahead of the top's (run signoff_1, own flat timing at SS).
+proc clock_delay_partitions {master_name pin_name liberty buffer_master} {
+  set block [ord::get_db_block]
+  set text [read [set file [open $liberty]]]
+  close $file
+  set start [string first "pin(\"$pin_name\")" $text]
+  if {$start < 0} {
+    error "clock: no pin $pin_name in $liberty"
+  }
+  set group [string range $text $start [expr {$start + 2000}]]
+  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $group -> early] ||
+      ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $group -> late]} {
+    error "clock: no clock-tree-path arcs on $pin_name in $liberty"
+  }
+  set insertion [expr {($early + $late) / 2.0}]
+
+  # Mean arrival at the top's own registers of the pin's clock
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match SDF* $ref] && ![string match DFF* $ref]} {
+      continue
+    }
+    if {[get_full_name [lindex [get_property $pin clocks] 0]] ne "clk"} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set target [expr {$sum / $count}]
+  puts [format "clock: top registers at %.1f ps on average, partition insertion %.1f ps" $target $insertion]
+
+  set master [[ord::get_db] findMaster $buffer_master]
+  set made 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    set name [$inst getName]
+    set arrival [get_property [get_pins $name/$pin_name] arrival_max_rise]
+    set added 0
+    while {$arrival + $insertion < $target - 5.0 && $added < 12} {
+      set net [$iterm getNet]
+      set buffer [odb::dbInst_create $block $master [format "clkbuf_partition_%d" $made]]
+      set out [odb::dbNet_create $block [format "clknet_partition_%d" $made]]
+      $out setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      $iterm disconnect
+      $iterm connect $out
+      lassign [$iterm getAvgXY] found x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr made
+      incr added
+      detailed_placement
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins $name/$pin_name] arrival_max_rise]
+    }
+    puts [format "clock: %s/%s after %d buffers at %.1f ps, registers at about %.1f ps" \
+      $name $pin_name $added $arrival [expr {$arrival + $insertion}]]
+  }
+}
