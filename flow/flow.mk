@@ -9,8 +9,11 @@ NUM_CORES ?= 4
 BANK_SDC  ?= constraints/dnlc_bank_func.sdc
 TOP_SDC   ?= constraints/dnlc_top_func.sdc
 
-# The abstract of the bank is taken from this stage of its run
-BANK_ABSTRACT_SOURCE ?= 6_final
+# The abstract of the bank is taken from this stage and variant of its run.
+# The variant eco is the bank after the ECO stage below; the bank of run
+# bank_route_4 meets timing without it, so the base run is signed.
+BANK_ABSTRACT_SOURCE  ?= 6_final
+BANK_ABSTRACT_VARIANT ?= base
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin. The platform
 # assigns DONT_USE_CELLS with '=', so the addition must come from the command
@@ -44,6 +47,7 @@ bank_STAMPS   = $(bank_WORK)/stamps
 bank_ORFS     = $(ORFS) DESIGN_CONFIG=$(bank_DIR)/config.mk WORK_HOME=$(bank_WORK) \
                   SDC_FILE=$(bank_SDC_WRAP)
 bank_VIEWS    = $(bank_WORK)/results/asap7/dnlc_bank/base
+bank_FINAL    = $(bank_WORK)/results/asap7/dnlc_bank/$(BANK_ABSTRACT_VARIANT)
 
 top_DIR       = flow/dnlc_top
 top_WORK      = $(BUILD)/dnlc_top
@@ -52,7 +56,7 @@ top_SDC_ALL   = $(sort $(TOP_SDC) $(wildcard constraints/dnlc_top_*.sdc))
 top_SDC_WRAP  = $(top_WORK)/dnlc_top.sdc
 top_STAMPS    = $(top_WORK)/stamps
 top_ORFS      = $(ORFS) DESIGN_CONFIG=$(top_DIR)/config.mk WORK_HOME=$(top_WORK) \
-                  SDC_FILE=$(top_SDC_WRAP) BANK_VIEWS=$(bank_VIEWS)
+                  SDC_FILE=$(top_SDC_WRAP) BANK_VIEWS=$(bank_FINAL)
 top_VIEWS     = $(top_WORK)/results/asap7/dnlc_top/base
 
 # $(1) wrapper, $(2) SDC
@@ -141,18 +145,32 @@ $(eval $(call stage,bank,route,Routing,$(bank_STAMPS)/cts.done,,$(TOOL_ROAD),\
 $(eval $(call stage,bank,finish,Finishing,$(bank_STAMPS)/route.done,,$(TOOL_ROAD),\
   do-finish do-gds))
 
-stage_of_3_place = place
-stage_of_4_cts   = cts
-stage_of_5_route = route
-stage_of_6_final = finish
+# Timing repair on the routed bank, written as the variant eco. Only new
+# and resized cells move, and only their nets and those whose pins changed
+# are routed again. The flow's final report and GDS then run on it. The
+# repairs aim 10 ps past both limits, since new wires are only estimated
+# until the final extraction, and flat timing across the hierarchy reads
+# hold inside a bank 4 to 6 ps worse than the bank alone.
+bank_ECO = FLOW_VARIANT=eco DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10
+$(eval $(call stage,bank,eco,ECO,$(bank_STAMPS)/finish.done,\
+  flow/lib/eco.tcl $(bank_DIR)/eco.tcl $(bank_SDC_ALL),$(TOOL_ROAD),\
+  $(bank_ECO) run RUN_SCRIPT=$(bank_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco DNLC_ECO_BASE=$(bank_VIEWS),\
+  $(bank_ECO) do-6_report do-gds))
+
+stage_of_base_3_place = place
+stage_of_base_4_cts   = cts
+stage_of_base_5_route = route
+stage_of_base_6_final = finish
+stage_of_eco_6_final  = eco
 
 # The views are written one corner a session: with several corners loaded,
 # the fast view gets the slow clock-to-output, which hides hold at the top.
 bank_VIEW = run RUN_SCRIPT=$(abspath flow/lib/abstract.tcl) \
+              FLOW_VARIANT=$(BANK_ABSTRACT_VARIANT) \
               ABSTRACT_SOURCE=$(BANK_ABSTRACT_SOURCE) \
               DNLC_VIEW_SDC=$(abspath constraints/dnlc_bank_func.sdc)
 $(eval $(call stage,bank,abstract,Abstract,\
-  $(bank_STAMPS)/$(stage_of_$(BANK_ABSTRACT_SOURCE)).done,\
+  $(bank_STAMPS)/$(stage_of_$(BANK_ABSTRACT_VARIANT)_$(BANK_ABSTRACT_SOURCE)).done,\
   flow/lib/abstract.tcl $(bank_SDC_ALL),$(TOOL_ROAD),\
   $(bank_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow,\
   $(bank_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast,\
@@ -179,8 +197,12 @@ $(eval $(call stage,top,synth,Synthesis,,\
 # The top reads the bank's LEF and timing views from the floorplan on, and
 # its GDS only when the layout is merged. It follows their content, so a
 # change inside the bank that leaves the views alone redoes only the merge.
-bank_TOP_VIEWS = $(addprefix $(bank_VIEWS)/,dnlc_bank.lef dnlc_bank_slow.lib dnlc_bank_fast.lib)
-$(bank_TOP_VIEWS) $(bank_VIEWS)/6_final.gds: $(bank_STAMPS)/abstract.done ;
+bank_TOP_VIEWS = $(addprefix $(bank_FINAL)/,dnlc_bank.lef dnlc_bank_slow.lib dnlc_bank_fast.lib)
+$(bank_TOP_VIEWS) $(bank_FINAL)/6_final.gds: $(bank_STAMPS)/abstract.done ;
+
+# The hand-off views and the final floorplan check read the same bank
+VIEWS_BANK_RESULTS ?= $(bank_FINAL)
+BANK_FINAL_ODB     ?= $(bank_FINAL)/6_final.odb
 
 $(eval $(call stage,top,floorplan,Floorplan,$(top_STAMPS)/synth.done,\
   $(bank_TOP_VIEWS) $(FLOW_LIB) $(addprefix $(top_DIR)/,floorplan.tcl pins.tcl pdn.tcl layer_rc.tcl) $(wildcard $(top_DIR)/scan.tcl),\
@@ -199,7 +221,7 @@ $(eval $(call stage,top,route,Routing,$(top_STAMPS)/cts.done,\
   do-route))
 
 $(eval $(call stage,top,finish,Finishing,$(top_STAMPS)/route.done,\
-  $(bank_VIEWS)/6_final.gds,$(TOOL_ROAD),\
+  $(bank_FINAL)/6_final.gds,$(TOOL_ROAD),\
   do-finish do-gds))
 
 # -----------------------------------------------------------------------------

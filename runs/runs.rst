@@ -25,6 +25,7 @@ bank_route_3      dnlc_bank  final   -10.3       -21.6      -1.4    0         0 
 top_route_2       dnlc_top   grt     -109.3      -13,018    4.0     east edge ..     94,917 die        b8f0c5b
 signoff_1 bank    dnlc_bank  final   -19.5       -102.4     -6.8    0         0      16,894 die        c05e1b3
 signoff_1 top     dnlc_top   final   -77.3       -309.4     ..      0         0 (1)  94,917 die        0bfcdff, e522202
+bank_eco_1        dnlc_bank  eco     8.4         0          3.6     1         0      16,894 die        see its record
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
 For top_route_2 the WNS and hold are the flow's estimates after the repair
@@ -36,3 +37,4 @@ clock tree. That of top_route_1 is the placed top's, bank pins included,
 with the routed bank's views. The
 top_place_2 record lists the eight intermediate placements (A to J) of the
 timing rework, failed ones too. mutants_1 records the mutant campaigns.
+The overflow of bank_eco_1 is that of its incremental global route.
