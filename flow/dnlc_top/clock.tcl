@@ -14,17 +14,21 @@ source [file join [file dirname [info script]] .. lib clock_leaves.tcl]
 clock_attach_buffers $::dnlc_sram_clock_buffers
 clock_lift_buffers $::dnlc_sram_clock_buffers 1
 
-# Registers handed to a distant leaf buffer get one beside them
-clock_split_far_sinks $::env(DNLC_LEAF_REACH)
+# Leaf buffers far from their registers move to them, or hand the distant
+# ones to small buffers beside them
+clock_split_far_sinks $::env(DNLC_LEAF_REACH) BUFx4f_ASAP7_75t_L
 detailed_placement
 
 estimate_parasitics -placement
 repair_clock_nets
 
-# The banks' clock pins wait for the top's registers, less the banks' own
-# insertion delay, so that the registers of both levels are clocked together
+# Gated groups that the tree clocks early wait for the mean of the top's
+# registers, and then the banks' clock pins wait for it too, less the banks'
+# own insertion delay, so that the registers of both levels are clocked
+# together
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+clock_balance_gates BUFx4f_ASAP7_75t_L 15
 clock_delay_partitions dnlc_bank clk $::env(BANK_VIEWS)/dnlc_bank_slow.lib BUFx4f_ASAP7_75t_L
 
 set ::clock_tree_built 1

@@ -2,20 +2,24 @@
 # clock_leaves.tcl  Leaf and SRAM clock fixes after the top's tree
 # =============================================================================
 
-# After the tree: a leaf buffer of a gated tree can be handed sinks far from
-# it, when its region holds more sinks than a leaf takes (run signoff_1: the
-# fill queue's half_clk leaf drove sinks 72 um away, 118.5 ps of clock slew
-# at TT). Sinks more than max_distance from their leaf buffer move, by
-# location, to new buffers of the same master beside them, driven by the
-# leaf buffer's own input, so they keep the leaf's depth in the tree.
-proc clock_split_far_sinks {max_distance} {
+# After the tree: a leaf buffer of a gated tree can be handed registers far
+# from it, when its region holds more registers than a leaf takes (run
+# signoff_1: the fill queue's half_clk leaf buffer stood 60 to 75 um from
+# its registers, with 118.5 ps of clock slew at TT). A leaf buffer whose
+# registers lie within max_distance of their centre moves to that centre.
+# Where they are spread wider, those more than max_distance from the buffer
+# go to new buffers of the given master beside them, driven by the leaf
+# buffer's own input, so that they keep the leaf's depth in the tree.
+proc clock_split_far_sinks {max_distance buffer_master} {
   set block [ord::get_db_block]
   set limit [um_to_dbu $max_distance]
+  set master [[ord::get_db] findMaster $buffer_master]
   set row [lindex [$block getRows] 0]
   set row_height [[$row getSite] getHeight]
   set row_y [lindex [$row getOrigin] 1]
   set made 0
   set moved 0
+  set relocated 0
   foreach net [$block getNets] {
     set driver ""
     set sinks {}
@@ -33,13 +37,14 @@ proc clock_split_far_sinks {max_distance} {
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       continue
     }
+
     # Register leaves only. The tree builder's dummy loads (clkload) stay
     # where they are.
     set registers {}
     set others 0
     foreach iterm $sinks {
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[string match {SDF*} $master] || [string match {DFF*} $master]} {
+      set sink_master [[[$iterm getInst] getMaster] getName]
+      if {[string match {SDF*} $sink_master] || [string match {DFF*} $sink_master]} {
         lappend registers $iterm
       } elseif {![string match clkload* [[$iterm getInst] getName]]} {
         incr others
@@ -48,23 +53,54 @@ proc clock_split_far_sinks {max_distance} {
     if {$others > 0 || $registers eq ""} {
       continue
     }
-    set sinks $registers
 
-    # Far sinks by square of the limit's size
-    set box [$driver getBBox]
-    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set groups [dict create]
-    foreach iterm $sinks {
+    set points {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
       set sink [[$iterm getInst] getBBox]
       set x [expr {([$sink xMin] + [$sink xMax]) / 2}]
       set y [expr {([$sink yMin] + [$sink yMax]) / 2}]
+      lappend points [list $iterm $x $y]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $points]}]
+    set centre_y [expr {$sum_y / [llength $points]}]
+    set box [$driver getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    set spread 0
+    set far 0
+    foreach point $points {
+      lassign $point iterm x y
+      set spread [expr {max($spread, abs($x - $centre_x) + abs($y - $centre_y))}]
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        incr far
+      }
+    }
+    if {$far == 0} {
+      continue
+    }
+
+    # Compact leaf: the buffer goes to its registers
+    if {$spread <= $limit} {
+      set y [expr {$row_y + (($centre_y - $row_y) / $row_height) * $row_height}]
+      $driver setLocation [expr {$centre_x - [$box getDX] / 2}] $y
+      incr relocated
+      continue
+    }
+
+    # Spread leaf: far registers by square of the limit's size
+    set groups [dict create]
+    foreach point $points {
+      lassign $point iterm x y
       if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} {
         continue
       }
-      dict lappend groups "[expr {$x / $limit}],[expr {$y / $limit}]" [list $iterm $x $y]
+      dict lappend groups "[expr {$x / $limit}],[expr {$y / $limit}]" $point
     }
-
     dict for {key members} $groups {
       set sum_x 0
       set sum_y 0
@@ -74,8 +110,7 @@ proc clock_split_far_sinks {max_distance} {
         incr sum_y $y
       }
       set count [llength $members]
-      set name [format "clkbuf_split_%d" $made]
-      set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+      set buffer [odb::dbInst_create $block $master [format "clkbuf_split_%d" $made]]
       set out [odb::dbNet_create $block [format "clknet_split_%d" $made]]
       $out setSigType CLOCK
       [$buffer findITerm A] connect [$input getNet]
@@ -93,7 +128,7 @@ proc clock_split_far_sinks {max_distance} {
       incr moved $count
     }
   }
-  puts "clock: $moved far sinks moved to $made new leaf buffers"
+  puts "clock: $relocated leaf buffers moved to their registers, $moved far registers on $made new leaf buffers"
 }
 
 # After the SRAM clock buffers have joined their register leaves: each one
@@ -196,4 +231,131 @@ proc clock_delay_partitions {master_name pin_name liberty buffer_master} {
     puts [format "clock: %s/%s after %d buffers at %.1f ps, registers at about %.1f ps" \
       $name $pin_name $added $arrival [expr {$arrival + $insertion}]]
   }
+}
+
+# Mean arrival at the top's own registers of clk, with propagated clocks
+proc clock_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match SDF* $ref] && ![string match DFF* $ref]} {
+      continue
+    }
+    if {[get_full_name [lindex [get_property $pin clocks] 0]] ne "clk"} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Registers behind a clock net, through the tree's buffers and inverters
+proc clock_net_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend registers {*}[clock_net_registers $out]
+      }
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+
+# count buffers of the given master in series ahead of an input pin
+proc clock_insert_chain {iterm count master prefix} {
+  set block [ord::get_db_block]
+  lassign [$iterm getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name [format "%s_%d" $prefix [incr ::clock_chain_count]]
+    set buffer [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block "${name}_net"]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $out
+    $iterm disconnect
+    $iterm connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# After the tree and with propagated clocks: buffers ahead of the clock pin
+# of every clock gate whose registers are clocked more than the tolerance
+# ahead of the mean of the top's registers. The tree builder clocked gated
+# groups up to 114 ps ahead of that mean (the miss port's queue in run
+# top_route_4), which costs their input paths as much, and a gate's enable
+# gains what its clock is delayed.
+proc clock_balance_gates {buffer_master tolerance} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set target [clock_register_mean]
+  set needs {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+      continue
+    }
+    set registers [clock_net_registers $gclk]
+    if {$registers eq ""} {
+      continue
+    }
+    set sum 0.0
+    foreach iterm $registers {
+      set sum [expr {$sum + [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]}]
+    }
+    set early [expr {$target - $sum / [llength $registers]}]
+    if {$early > $tolerance} {
+      lappend needs [list $inst $early]
+    }
+  }
+  if {$needs eq ""} {
+    puts "clock: no clock gate's registers more than $tolerance ps ahead of $target ps"
+    return
+  }
+
+  # One buffer ahead of the earliest gate measures a buffer's delay
+  set needs [lsort -real -decreasing -index 1 $needs]
+  lassign [lindex $needs 0] first early
+  set clock_pin [$first findITerm CLK]
+  set name [$first getName]
+  set before [get_property [get_pins $name/CLK] arrival_max_rise]
+  clock_insert_chain $clock_pin 1 $master clkbuf_gate
+  estimate_parasitics -placement
+  set step [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $before}]
+  if {$step <= 1.0} {
+    error "clock: a $buffer_master ahead of $name added $step ps"
+  }
+
+  set added 1
+  set index 0
+  foreach need $needs {
+    lassign $need inst early
+    set count [expr {int(round(($early - $tolerance / 2.0) / $step))}]
+    if {$index == 0} {
+      incr count -1
+    }
+    if {$count > 0} {
+      clock_insert_chain [$inst findITerm CLK] $count $master clkbuf_gate
+      incr added $count
+    }
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "clock: %d buffers ahead of %d clock gates whose registers led the mean of %.1f ps by over %.0f ps (%.1f ps a buffer)" \
+    $added [llength $needs] $target $tolerance $step]
 }
