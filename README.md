@@ -23,84 +23,80 @@ ImageMagick's `convert`.
 
 ## Status
 
-The design is not signed off. Both levels were laid out at full size from
-the frozen RTL (commit 51ba797) through scan, clock trees, routing and GDS
-in run signoff_1, a `make signoff` run from a clean checkout with 12
-threads, recorded in `runs/signoff_1.rst`. The bank's `signoff` verdict of
-that run is SIGNOFF FAIL with 26 checks passed, setup and hold of 19.5 and
-6.8 ps open. The routed top's own `signoff` verdict, run afterwards on the
-same database at commit d7b6e4c, is SIGNOFF FAIL with 20 checks passed:
-static IR (6.85% of VDD against the top's share of 1.3%), clock slew and
-port skew, data slew, setup and hold, the gate-level runs (a bank check
-armed before the first reset) and three configuration entries fail, and
-the levels check follows the bank. The causes and the changes made since
-are in the record of run signoff_1; the next full run of both levels
-carries them.
-
-The table compares the targets of the specification with what has been
-measured. Every figure names its run; the runs are recorded in `runs/`.
+The design is not signed off. The bank partition is: run bank_route_4
+(the bank laid out again at commit ea7ee7d, `runs/bank_route_4.rst`) gives
+SIGNOFF PASS at `dnlc_bank` with 28 checks passed, setup +29.4 ps at SS
+and hold +2.8 ps at FF. The top is not. Its last routed database (run
+signoff_1, built at commit 0bfcdff) has its own `signoff` verdict, SIGNOFF
+FAIL with 20 checks passed, and the project's checks across the hierarchy
+fail on it too: static IR of 6.85% against the top's share of 1.3%, clock
+slew and skew, setup and hold, and 211 ps of skew across the hierarchy
+(`runs/signoff_1.rst`, section 3). The changes made for those failures
+(RTL of the miss and response ports, scan-port exceptions, a denser grid,
+the top's clock steps) are committed, and the top is being laid out again
+with them; no routed top of the current commit exists yet. The figures of
+the table below name the run that made each.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups accepted per 1000 cycles | at least 1000 | 1000 | signoff_1 (`test=throughput`) |
-| uncontended hit latency | at most 13 cycles | 11 (10 for banks 0 and 1) | signoff_1 (`test=latency`) |
-| power virus load (`test=virus`, its window) | every bank reading and comparing | 999 lookups and 999 invalidations a kilocycle; each bank issuing in 0.625 of the cycles (the design's bound); per way, tag array 0.687, name array 0.625, child array 0.312 accesses a cycle; name store and fill queue 1.0 | signoff_1 |
-| bench mutants caught, bank and top | 85% and 70% | bank 93% and 95%; top 90% and 95% | signoff_1, ae6c361 (`make mutants`) |
-| RTL coverage, lines and branches | at least 90% | 100% and 100% | signoff_1 |
-| partition outline and utilization | 1.4:1 at 56% | core 108.00 x 151.20 um (1.400), 55.9% placed, 60.6% final | signoff_1 |
-| partition die area | at most 17,000 um2 | 16,894 um2 | signoff_1 |
-| bank setup, both modes, SS and FF | no violation | -19.5 ps at SS in `func` (9 endpoints), met elsewhere | signoff_1 |
-| bank hold, both modes, SS and FF | no violation | -6.8 ps at FF (6 endpoints, from `fill_valid`), met at SS | signoff_1 |
-| bank clock skew and slew (TT) | 80 ps; 60 ps | 58.5 ps; 38.4 ps | signoff_1 |
-| bank routing, DRC, LVS | clean | no marker, DRC and LVS passed | signoff_1 |
-| bank IR drop at the virus power | 1.1% (its share) | 0.69% | signoff_1 |
-| bank power on the virus window at TT | .. | 53.4 mW | signoff_1 |
+| lookups accepted per 1000 cycles | at least 1000 | 1000 | bank_route_4 (`test=throughput`) |
+| uncontended hit latency | at most 13 cycles | 11 (10 for banks 0 and 1) | bank_route_4 (`test=latency`) |
+| power virus load (`test=virus`, its window) | every bank reading and comparing | 999 lookups and 999 invalidations a kilocycle; each bank issuing in 0.625 of the cycles (the design's bound); name store and fill queue 1.0 access a cycle | bank_route_4 |
+| bench mutants caught, bank and top | 85% and 70% | bank 93% and 95%; top 93% and 95% (control logic second) | mutants_2 |
+| RTL coverage, lines and branches | at least 90% | 100% and 100% | bank_route_4, mutants_2 |
+| partition outline and utilization | 1.4:1 at 56% | core 108.00 x 151.20 um (1.400), 56% placed, 62.2% final | bank_route_4 |
+| partition die area | at most 17,000 um2 | 16,894 um2 | bank_route_4 |
+| bank setup and hold, both modes, SS and FF | no violation | setup +29.4 ps (SS), hold +2.8 ps (FF) | bank_route_4 |
+| bank clock skew and slew (TT) | 80 ps; 60 ps | 43.3 ps; 36.2 ps (`signoff`); 117.5 ps over registers and SRAM pins at SS in the project's flat check of signoff_1 | bank_route_4; signoff_1 |
+| bank routing, DRC, LVS | clean | no marker, DRC and LVS passed | bank_route_4 |
+| bank IR drop at the virus power | 1.1% (its share) | 0.69% | bank_route_4 |
+| bank power on the virus window at TT | .. | 53.7 mW | bank_route_4 |
 | top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | signoff_1 |
 | top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | signoff_1 (`make own-checks-top`) |
-| top global route | no overflow | 0 overflows, 35.8% of the tracks | signoff_1 |
-| top detailed route | no marker | 0 markers after 7 passes (flow's router) | signoff_1 |
-| SLVT share of instances | at most 25% | bank 16.5%; top's own 2.3% of 56,116; chip 12.4% of 193,580 | signoff_1 (`make own-checks-bank`, `own-checks-top`) |
+| top setup and hold (`signoff`, bank views) | no violation | setup -88.7 ps (SS), hold -9.2 ps (FF) | signoff_1 |
+| flat timing across the hierarchy | no violation | setup -77.2 ps (SS), hold -69.2 ps (SS) and -46.9 ps (FF) | signoff_1 (`make flat-timing`) |
+| clock skew across the hierarchy | 100 ps | 211.1 ps at SS | signoff_1 (`make clock-skew`) |
+| top clock slew (TT) | 60 ps | 118.5 ps (47 pins) | signoff_1 |
+| top static IR at the virus power | 1.3% (its share) | 6.85% VDD, 6.02% VSS; about 1.8% with the current grid on the same placement | signoff_1; top_grid_1 |
+| combined IR at 1.25 times the virus power | 3% a rail, 2% at clock cells | 8.4%; 8.1% | signoff_1 (`make ir-combined`) |
+| top routing, DRC, LVS | clean | no marker, DRC and LVS passed | signoff_1 |
+| SLVT share of instances | at most 25% | bank 16.1% (run bank_eco_1's figure for the same flow); top's own 2.3%; chip 12.4% | signoff_1, bank_eco_1 |
 | scan chains | at most 400 flops, one clock each | bank 24 of at most 353; top 32 of at most 359 | signoff_1 |
-| scan shift through every chain at 100 MHz | every chain | bank: 24 chains, 8,405 flops, passed; top: not yet run on signoff_1 | signoff_1 (`make scan-sim-bank`, `scan-sim-top`) |
-| control outputs known after reset (four-state) | none unknown | 7 outputs (134 bits) known at 746 edges | signoff_1 (`make xcheck`) |
+| scan shift through every chain at 100 MHz | every chain | bank 24 chains, 8,405 flops; top 128 chains, 44,974 flops; both passed | signoff_1 |
+| control outputs known after reset (four-state) | none unknown | 7 outputs (134 bits) known at 746 edges | `make xcheck`, 825b2bf |
 | register map walked through the ring | every register, after each reset | 80 registers, 3 resets, passed | `test=ring`, ae6c361 |
 
 ## Open items
 
-- Bank (run signoff_1): setup misses by 19.5 ps at SS on the bank queue's
-  head pointer into `e3_name` (9 endpoints) and hold by 6.8 ps at FF from
-  `fill_valid` (6 endpoints). Both are left to an ECO on the routed
-  database; the flow's own repair met them at global route (+17.8 ps of
-  setup in run bank_route_3), and the detailed route lost the margin.
-- Top clock gates (runs top_route_2 and signoff_1): the tree builder puts
-  every clock gate on its macro tree, ahead of the registers, so a gate's
-  clock arrives its subtree's latency (100 to 180 ps) before its registers.
-  The miss table's skid and port gates take their enables from `miss_ready`
-  and miss setup by up to 94 ps in the flow's estimate after the tree.
-  Registering those enables a cycle earlier is an RTL change after the
-  freeze, with `runs/top_route_2.rst` as its reason; cloning the gates by
-  register group is the layout-only alternative and covers only part of it.
-- `miss_ready` into the banks: the top's path reaches the bank pins 20 to
-  32 ps after the bank's input budget allows (flow estimate, run
-  top_route_2). The budget and the path are to be set from flat timing.
-- Not done from the floorplan plan: placement guides that hold the logic of
-  each partition's pins (miss-beat assembly, fill dispatch, request copies)
-  near those pins, and an M5 and M7 strap pitch over the spine set from the
-  top's own IR figure. The straps keep the partitions' 5.4 um pitch.
+- The top has no routed database of the current commit, so every top and
+  cross-hierarchy figure above is that of run signoff_1, before the fixes.
+  The list of misses with their figures is `signoff/pending`.
+- Static IR: with each net's bumps 100 um apart along a bump row, the top's
+  drop stays about 40% over its share even with M8 and M9 at the kit's
+  widest straps (run top_grid_1). The bump plan itself (bumps alternating
+  in both directions) is the remaining lever and was not tried.
+- Clock skew inside the partition, counted by the project's flat check
+  over registers and SRAM clock pins, was 117.5 ps at SS in run signoff_1,
+  against 80 ps; the bank's SRAM clock buffers still hang one buffer after
+  a register leaf.
+- The interface specification gives the invalidation no response (section
+  4.3), where the plan answers it with status invalidated; its tag field is
+  listed as an unread input in the top's sign-off configuration.
+- Clock gates whose enables come from the lookup and invalidation valids
+  and the fill port (`u_inv_in` copies, `u_fill_queue/u_input_gate`) were
+  40 ps short after the tree of run signoff_1; the gate balancing now
+  delays early gated groups, and the next routed top will show whether
+  that suffices.
+- The miss port's rate (756 short misses a kilocycle with `miss_ready`
+  high) and the rate at which held responses drain are printed by the bench
+  but not bounded by the interface specification, so a mutant that only
+  slows them survives (runs mutants_1 and mutants_2).
 - The four-state check seeds the miss entries' generation counts, which
   have no reset by design (interface specification, section 2.4), with
   random values as the reset ends; every other register starts unknown.
-- The four bank reset registers of the top merge into one flop in
-  synthesis; no timing report calls for keeping them apart.
 - The SRAM powers that sign-off adds are those of an access in every cycle
-  (108 mW for the block), while the virus reaches 0.625 to 1.0 accesses a
+  (108 mW for the block), while the virus reaches 0.31 to 1.0 accesses a
   cycle per array: the IR load is overstated there, on the safe side.
-- Three mutant survivors at each level are argued without effect at the
-  ports (`runs/mutants_1.rst`); a fourth top survivor (the response
-  arbiter's round-robin pointer) also survived the bench of run
-  mutants_1.
-- Misses of `signoff` and the project's own open checks are listed in
-  `signoff/pending`.
 
 ## Repository
 
