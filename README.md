@@ -44,7 +44,7 @@ the table below name the run that made each.
 | power virus load (`test=virus`, its window) | every bank reading and comparing | 999 lookups and 999 invalidations a kilocycle; each bank issuing in 0.625 of the cycles (the design's bound); name store and fill queue 1.0 access a cycle | bank_route_4 |
 | bench mutants caught, bank and top | 85% and 70% | bank 93% and 95%; top 93% and 95% (control logic second) | mutants_2 |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% | bank_route_4, mutants_2 |
-| partition outline and utilization | 1.4:1 at 56% | core 108.00 x 151.20 um (1.400), 56% placed, 62.2% final | bank_route_4 |
+| partition outline and utilization | 1.4:1 at 56% | core 108.00 x 151.20 um (1.400), 56% placed, 61.9% final | bank_route_4 (`make own-checks-bank`) |
 | partition die area | at most 17,000 um2 | 16,894 um2 | bank_route_4 |
 | bank setup and hold, both modes, SS and FF | no violation | setup +29.4 ps (SS), hold +2.8 ps (FF) | bank_route_4 |
 | bank clock skew and slew (TT) | 80 ps; 60 ps | 43.3 ps; 36.2 ps (`signoff`); 117.5 ps over registers and SRAM pins at SS in the project's flat check of signoff_1 | bank_route_4; signoff_1 |
@@ -60,9 +60,9 @@ the table below name the run that made each.
 | top static IR at the virus power | 1.3% (its share) | 6.85% VDD, 6.02% VSS; about 1.8% with the current grid on the same placement | signoff_1; top_grid_1 |
 | combined IR at 1.25 times the virus power | 3% a rail, 2% at clock cells | 8.4%; 8.1% | signoff_1 (`make ir-combined`) |
 | top routing, DRC, LVS | clean | no marker, DRC and LVS passed | signoff_1 |
-| SLVT share of instances | at most 25% | bank 16.1% (run bank_eco_1's figure for the same flow); top's own 2.3%; chip 12.4% | signoff_1, bank_eco_1 |
+| SLVT share of instances | at most 25% | bank 14.9% of 37,292; top's own 2.3% of 56,116 | bank_route_4 (`make own-checks-bank`), signoff_1 (`own-checks-top`) |
 | scan chains | at most 400 flops, one clock each | bank 24 of at most 353; top 32 of at most 359 | signoff_1 |
-| scan shift through every chain at 100 MHz | every chain | bank 24 chains, 8,405 flops; top 128 chains, 44,974 flops; both passed | signoff_1 |
+| scan shift through every chain at 100 MHz | every chain | bank 24 chains, 8,405 flops, passed; top 128 chains, 44,974 flops, passed | bank_route_4 (`make scan-sim-bank`); signoff_1 |
 | control outputs known after reset (four-state) | none unknown | 7 outputs (134 bits) known at 746 edges | `make xcheck`, 825b2bf |
 | register map walked through the ring | every register, after each reset | 80 registers, 3 resets, passed | `test=ring`, ae6c361 |
 
