@@ -64,8 +64,12 @@ has read hold inside a bank worse than the bank alone, so the flat check
 on the next routed top may still show it. The ECO stage (run bank_eco_1)
 was not needed for this bank.
 
-3 Not run
-=========
+3 Own checks
+============
 
-The scan shift simulation and the floorplan, SLVT and outline checks of the
-bank were not run on this database before the top's run started.
+On the same database, ``make scan-sim-bank`` shifted every chain (24
+chains, 8,405 flops, 6,035 shift cycles at 10 ns, no failure), and ``make
+own-checks-bank`` passed the final outline (core 1.400), utilization
+(61.9% final, 56% planned after placement) and SLVT share (14.9% of 37,292
+cells). Flat timing and skew across the hierarchy need a routed top of the
+same commit, which does not exist yet.
