@@ -4,7 +4,7 @@ Murau-DNLC integration notes
 
 Murau-DNLC is the directory-name lookup cache of one file-serving engine of a
 DPU, and the chip holds one block for each of its two engines. The block is
-``dnlc_top``, a hard macro in ASAP7 of 296.32 x 320.32 um (run top_route_3),
+``dnlc_top``, a hard macro in ASAP7 of 296.32 x 320.32 um (run signoff_1),
 which holds four copies of the partition ``dnlc_bank``. Its ports face three
 neighbours: the protocol engine on the north edge, the table walker on the
 south edge, and the chip's register ring and scan on the east edge. The
@@ -12,8 +12,15 @@ ports, fields and rules are given in the Murau-DNLC interface specification,
 and the ring's registers in the Murau-DNLC register map. These notes state
 what the chip must provide and observe.
 
+The partition is signed off (run bank_route_4). The top is being laid out
+again and is not signed off, so its layout figures in these notes come from
+its last routed run, signoff_1, and are marked with that run.
+
 1 Clocks
 ========
+
+1.1 Clock inputs
+----------------
 
 The block takes two clocks, which are asynchronous to each other. They are
 listed below.
@@ -30,9 +37,60 @@ clock         edge   source                         ``func``    ``shift``
 
 The engine and the walker must run on ``clk``, since every port except the
 ring's is sampled on it. The block's own tree starts at the ``clk`` pin at the
-north end of its spine, so the chip delivers ``clk`` to that pin and times
-its side of each port against the clock there. The block's timing is signed
-off with 28 ps of setup and 8 ps of hold uncertainty on both clocks.
+north end of its spine. The port budgets of section 3.1 count from the mean
+clock arrival at the block's port registers, so the chip must time its side
+of each port against the clock at the ``clk`` pin delayed by the top's
+insertion delay (section 1.3). The block's timing is signed off with 28 ps
+of setup and 8 ps of hold uncertainty on both clocks.
+
+1.2 Partition insertion delay
+-----------------------------
+
+Each copy of ``dnlc_bank`` builds its own tree from its ``clk`` and
+``ring_clk`` pins on the spine edge. The insertion delay of the signed bank
+(run bank_route_4) is listed below for each corner. The mean is sign-off's
+clock arrival averaged over the bank's port registers (4,327 on ``clk`` and
+49 on ``ring_clk``), and the arcs are the rising-edge min and max
+clock-tree-path arcs of the bank's Liberty views. Sign-off reads the same arrival in
+``func`` and in ``shift``, and the Liberty views are written from the
+``func`` constraints.
+
+======  ===============  ==================  ====================  ==================
+corner  ``clk`` mean     ``clk`` arcs        ``ring_clk`` mean     ``ring_clk`` arcs
+======  ===============  ==================  ====================  ==================
+SS      303.4 ps         217.0 to 310.6 ps   237.8 ps              172.1 to 190.4 ps
+TT      223.2 ps         165.8 to 239.9 ps   171.4 ps              131.1 to 144.6 ps
+FF      179.0 ps         136.6 to 201.0 ps   134.9 ps              107.8 to 119.1 ps
+======  ===============  ==================  ====================  ==================
+
+The top delays each bank's ``clk`` pin so that the bank's registers are
+clocked with the top's own (specification, section 9). After the top's tree
+is built, the flow adds buffers (``BUFx4f_ASAP7_75t_L``) ahead of each
+bank's ``clk`` pin, one at a time and at most 12 a bank, until the pin's
+arrival plus the bank's insertion delay is no more than 5 ps short of the
+mean arrival at the top's own ``clk`` registers at the slow corner. The
+bank's insertion delay is taken as the middle of the ``clk`` arcs of the
+slow view, 263.8 ps for this bank. Note that sign-off's
+mean at the bank's port registers is 39.6 ps later than that middle, which
+is nearly all of the 40 ps that section 9.2 of the specification gives to
+the offset error and the top's spread. The flat timing of the next routed
+top will show the offset that remains. ``ring_clk`` is not delayed, because
+the ring's paths between nodes have budgets of several nanoseconds.
+
+The bank's ``ring_clk`` arcs lie 16 to 47 ps below sign-off's mean at its
+ring port registers. The cause has not been traced, and neither figure is
+used by the top.
+
+1.3 Top insertion delay
+-----------------------
+
+The top's insertion delay, from its ``clk`` pin to the mean of its port
+registers at each corner, will be given from the next signed top. The top's
+tree has changed since its last routed run, and the chip must not balance
+its clocks against the figures of that run. For scale only, sign-off of run
+signoff_1 read a mean arrival at the top's 1,566 ``clk`` port registers of
+608.7 ps at SS, 465.5 ps at TT and 385.9 ps at FF, and at its 49
+``ring_clk`` port registers of 387.3 ps, 293.9 ps and 242.4 ps.
 
 2 Resets
 ========
@@ -70,11 +128,14 @@ The details are in the Murau-DNLC interface specification, section 5.
 3 Ports and budgets
 ===================
 
+3.1 Port budgets
+----------------
+
 The port groups are listed below with their edge and the external delay in
 ``func`` that the block is signed off with. The external delay is the part of
-the period that the chip's side of the path may take, measured from the clock
-at the block's ``clk`` pin (``ring_clk`` for the ring). In ``shift`` every
-port has an external delay of 4.5 ns.
+the period that the chip's side of the path may take, measured from the mean
+clock arrival at the block's port registers of ``clk`` (``ring_clk`` for the
+ring). In ``shift`` every port has an external delay of 4.5 ns.
 
 ===================================  =====  ===============  ==============  =====
 ports                                edge   neighbour        external delay  load
@@ -86,11 +147,132 @@ ports                                edge   neighbour        external delay  loa
 ===================================  =====  ===============  ==============  =====
 
 Inputs are signed off as driven by a ``BUFx2_ASAP7_75t_R``, and outputs with
-the loads listed. The north and south pins lie on M3, M5 and M7 over the
-block's middle 72 um. On the north edge the lookup pins are west of ``clk``
-and ``rst_n`` and the invalidation and response pins east of them, and on
-the south edge the miss pins are west of the fill pins. The east pins lie within 7.8 um of the middle of
-the east edge, on M4 and M6.
+the loads listed.
+
+3.2 Top pins
+------------
+
+The top's pins are placed by its pin script from the die, the spine and the
+bank outline, so they stay where they are while those do. The north and
+south pins lie over the spine, which is 72 um wide between the two bank
+columns (x 112.16 to 184.16 um), and take M3, M5 and M7 in turn, bit by bit.
+The rules are as follows.
+
+1. North edge. ``clk`` is on M7 at the middle of the spine, with ``rst_n``
+   on M5 just east of it. The lookup pins fill the spine west of ``clk``,
+   and the invalidation and response pins the spine east of ``rst_n``.
+2. South edge. The miss pins lie west of the fill pins, and each group
+   takes a share of the spine's width in proportion to its pin count.
+3. East edge. The pins lie on M4 and M6 within 7.8 um of the middle of the
+   edge (y 160.16 um), that is half the 9.6 um channel between the bank rows
+   plus 3 um. The ring and scan inputs, ``scan_en``, ``ring_clk`` and
+   ``ring_rst_n`` are below the middle and the ring and scan outputs above
+   it.
+4. The west edge has no pins.
+
+Within a group, each bit is placed on the free track nearest its even share
+of the group's span, and a group's ports are taken bit index by bit index,
+so its one-bit ports sit beside bit 0 of its bus. Every pin shape is 0.2 um
+long from the die edge and as wide as its layer's minimum width. The pin
+positions of the last placed top (run signoff_1) are listed below, one row a
+port. Positions are along the edge from the die's origin, x on the north and
+south edges and y on the east edge. The pitch is the mean spacing between
+neighbouring bits of a bus, over all of its layers. The pin script has not
+changed since that run.
+
+==================  ===  ====  =====  ==========  =========  =======  ==========  =====
+port                dir  bits  edge   layers      from (um)  to (um)  pitch (um)  bit 0
+==================  ===  ====  =====  ==========  =========  =======  ==========  =====
+``lkp_data``        in   312   north  M3, M5, M7  112.185    147.756  0.114       low
+``lkp_ready``       out  1     north  M5          112.284    112.284  ..          ..
+``lkp_valid``       in   1     north  M7          112.400    112.400  ..          ..
+``clk``             in   1     north  M7          148.112    148.112  ..          ..
+``rst_n``           in   1     north  M5          148.716    148.716  ..          ..
+``inv_data``        in   312   north  M3, M5, M7  149.085    176.844  0.089       low
+``inv_ready``       out  1     north  M5          149.148    149.148  ..          ..
+``inv_valid``       in   1     north  M7          149.264    149.264  ..          ..
+``rsp_data``        out  80    north  M3, M5, M7  176.912    184.080  0.091       low
+``rsp_ready``       in   1     north  M3          177.021    177.021  ..          ..
+``rsp_valid``       out  1     north  M5          177.084    177.084  ..          ..
+``ring_clk``        in   1     east   M4          152.364    152.364  ..          ..
+``ring_rst_n``      in   1     east   M6          152.400    152.400  ..          ..
+``ring_in_data``    in   40    east   M4, M6      152.460    154.284  0.047       low
+``ring_in_valid``   in   1     east   M6          152.464    152.464  ..          ..
+``scan_en``         in   1     east   M6          154.320    154.320  ..          ..
+``scan_in``         in   128   east   M4, M6      154.332    160.092  0.045       low
+``ring_out_data``   out  40    east   M4, M6      160.188    162.012  0.047       low
+``ring_out_valid``  out  1     east   M6          160.208    160.208  ..          ..
+``scan_out``        out  128   east   M4, M6      162.064    167.916  0.046       low
+``miss_data``       out  312   south  M3, M5, M7  112.221    169.116  0.183       low
+``miss_ready``      in   1     south  M5          112.428    112.428  ..          ..
+``miss_valid``      out  1     south  M7          112.592    112.592  ..          ..
+``fill_credit``     out  1     south  M3          169.317    169.317  ..          ..
+``fill_data``       in   80    south  M3, M5, M7  169.500    184.041  0.184       low
+``fill_valid``      in   1     south  M7          169.680    169.680  ..          ..
+==================  ===  ====  =====  ==========  =========  =======  ==========  =====
+
+3.3 Partition pins
+------------------
+
+Every signal pin of ``dnlc_bank`` lies on its west edge, which faces the
+spine both in R0 (``u_bank1``, ``u_bank3``) and in MY (``u_bank0``,
+``u_bank2``). The pins take M4 and M6 in turn, bit by bit, and M2 is not
+used, because its tracks would not land on the top's tracks with the bank
+rows on the 0.192 um grid. ``clk`` is alone on M6 at the middle of the edge.
+The north half holds, from the middle up, the configuration, reset, scan
+inputs and ring input, then the requests, then the responses. The south
+half holds, from the south end up, the fills, the misses, and then the scan
+outputs, the ring output and ``ring_clk``. The groups run from 1 um inside
+the ends of the core edge, and they are placed by the same rules as the
+top's groups.
+
+The pins of the signed bank (run bank_route_4) are listed below. Positions
+are y from the bank's own origin, as in its LEF view, whose pins are the
+same as those of its final database.
+
+=======================  ===  ====  ====  ======  =========  =======  ==========  =====
+port                     dir  bits  edge  layers  from (um)  to (um)  pitch (um)  bit 0
+=======================  ===  ====  ====  ======  =========  =======  ==========  =====
+``fill_data``            in   276   west  M4, M6  2.124      39.084   0.134       low
+``fill_last``            in   1     west  M6      2.256      2.256    ..          ..
+``fill_rsp_credit``      out  1     west  M4      2.412      2.412    ..          ..
+``fill_valid``           in   1     west  M6      2.512      2.512    ..          ..
+``miss_data``            out  210   west  M4, M6  39.228     67.404   0.135       low
+``miss_last``            out  1     west  M6      39.376     39.376   ..          ..
+``miss_ready``           in   1     west  M4      39.468     39.468   ..          ..
+``miss_valid``           out  1     west  M6      39.632     39.632   ..          ..
+``scan_out``             out  24    west  M4, M6  67.548     70.608   0.133       low
+``ring_out_data``        out  40    west  M4, M6  70.716     76.044   0.137       low
+``ring_out_valid``       out  1     west  M6      70.864     70.864   ..          ..
+``ring_clk``             in   1     west  M6      76.176     76.176   ..          ..
+``clk``                  in   1     west  M6      76.624     76.624   ..          ..
+``cfg_cache_enable``     in   1     west  M4      77.100     77.100   ..          ..
+``cfg_negative_enable``  in   1     west  M6      77.264     77.264   ..          ..
+``rst_n``                in   1     west  M4      77.388     77.388   ..          ..
+``scan_en``              in   1     west  M6      77.520     77.520   ..          ..
+``scan_in``              in   24    west  M4, M6  77.628     80.656   0.132       low
+``ring_rst_n``           in   1     west  M4      80.844     80.844   ..          ..
+``ring_in_data``         in   40    west  M4, M6  80.976     86.224   0.135       low
+``ring_in_valid``        in   1     west  M4      81.084     81.084   ..          ..
+``req_inv_data``         in   69    west  M4, M6  86.364     95.504   0.134       low
+``req_inv_valid``        in   1     west  M6      86.480     86.480   ..          ..
+``req_lkp_data``         in   337   west  M4, M6  95.628     140.176  0.133       low
+``req_lkp_valid``        in   1     west  M6      95.760     95.760   ..          ..
+``req_credit``           out  1     west  M4      140.364    140.364  ..          ..
+``rsp_data``             out  80    west  M4, M6  140.460    151.184  0.136       low
+``rsp_ready``            in   1     west  M6      140.624    140.624  ..          ..
+``rsp_valid``            out  1     west  M4      140.748    140.748  ..          ..
+=======================  ===  ====  ====  ======  =========  =======  ==========  =====
+
+Both tables were written by ``scripts/pin_table.tcl`` from the final
+databases, with the command below and ``PINS_ODB`` set to
+``build/dnlc_top/results/asap7/dnlc_top/base/6_final.odb`` of run signoff_1
+and to ``build/dnlc_bank/results/asap7/dnlc_bank/base/6_final.odb`` of run
+bank_route_4.
+
+.. code-block:: sh
+
+   PINS_ODB=<database> PINS_OUT=pins.rst openroad -exit -no_init scripts/pin_table.tcl
 
 4 The engine's rules
 ====================
@@ -213,14 +395,139 @@ source the level's common SDC by its path in the repository.
 9 Power
 =======
 
-Bumps at a 50 um pitch cover the block from (25, 25) um, in 6 columns and 6
-rows, and feed its M9. Each column carries one net, VDD in the columns at x =
-25, 125 and 225 um and VSS in those at x = 75, 175 and 275 um. M8 and M9 carry
-power only, the top's signals use M1 to M7, and the partitions use M1 to M6.
-The block uses every layer up to M9, so no chip wire can cross it.
+9.1 Bumps
+---------
+
+Bumps over the block's own area feed its M9. Every bump column carries one
+net, so every bump row holds both nets. The bump map is listed below.
+
+=======================  ================================================
+item                     value
+=======================  ================================================
+pitch                    50 um in x and in y
+first bump               (25, 25) um from the die's origin
+bumps                    6 columns and 6 rows, 36 in all
+VDD                      columns at x = 25, 125 and 225 um, 18 bumps
+VSS                      columns at x = 75, 175 and 275 um, 18 bumps
+pad                      16 um
+feed points              15 a bump, 270 a net
+=======================  ================================================
+
+Sign-off takes the supply sources of the top from
+``signoff/dnlc_top.bumps.toml``, which ``scripts/bump_sources.py`` writes
+with the arguments ``--die 296.32 320.32 --pad 16`` and its defaults for
+the pitch (50 um), the first bump (25 um), the strap step (5 um) and the
+feed step (2.5 um). A bump's pad covers the three M9 straps of its column's
+net that lie 5 um west of, under and 5 um east of its centre, and each is
+fed at five points from 5 um south to 5 um north of the centre, 2.5 um
+apart. The sources are therefore spread over the pad, not one point a bump.
+
+9.2 Grid
+--------
+
+M8 and M9 carry power only, the top's signals use M1 to M7, and the
+partitions use M1 to M6. The block uses every layer up to M9, so no chip
+wire can cross it. The straps of the upper layers are listed below
+(specification, section 11.1).
+
+=====  ==========  ===============================================================
+layer  direction   straps
+=====  ==========  ===============================================================
+M9     vertical    nine 1.96 um straps of the column's net under every bump
+                   column, 5 um apart, from 20 um west to 20 um east of the bumps
+M8     horizontal  1.8 um VDD and VSS straps alternating, 1 um apart, a pair
+                   every 5.6 um
+M7     vertical    0.544 um straps at a 5.4 um pitch over the whole die, down to
+                   the banks' M6 power pins
+=====  ==========  ===============================================================
+
+M8 carries the current across from the bump columns, because each net's
+bumps stand 100 um apart along a row. This is the grid of the flow, chosen
+in run top_grid_1, and no routed top has been built with it yet. The last
+routed top (run signoff_1) had three 1.6 um M9 straps a column and a 1.6 um
+M8 pair every 25 um.
+
+9.3 IR drop
+-----------
 
 The block's static IR drop is signed off at 1.25 times its power-virus
 power, at 3% of the supply on a rail and 2% at any clock buffer, inverter or
 clock gate, counted from the bumps. The package must hold the bumps to their
-nominal supply. The SRAMs take an estimated 108 mW under the virus, and the
-block's full virus power is measured from the virus run's activity.
+nominal supply, since no part of the block's limit is left for the drop
+outside it. The SRAMs take an estimated 108 mW under the virus, and the
+block's full virus power is measured from the virus run's activity. Sign-off
+of run signoff_1 read 274 mW at TT for the whole block, the four banks
+included.
+
+The drops of the top and of a partition add at every cell of the partition,
+so each level has a share of the limits (specification, section 11.2). The
+shares at the virus power itself, in millivolts at the TT supply of 0.7 V,
+are listed below with the drops measured so far.
+
+======================================  ==============  ==============  ==================================
+level                                   rail share      clock share     measured on a rail
+======================================  ==============  ==============  ==================================
+``dnlc_top``, bumps to partition pins   1.3% (9.1 mV)   1.3% (9.1 mV)   6.85% VDD, 6.02% VSS (signoff_1)
+``dnlc_bank``, pins to cells            1.1% (7.7 mV)   0.3% (2.1 mV)   0.68% VDD, 0.69% VSS
+                                                                        (bank_route_4)
+sum, at 1.25 times the virus power      3%              2%              8.4%, and 8.1% at a clock buffer
+                                                                        (signoff_1)
+======================================  ==============  ==============  ==================================
+
+Sign-off holds each level to its rail share at every node, and the
+project's ``make ir-combined`` holds the sum at 1.25 times to 3% on a rail
+and 2% at a clock cell. The clock shares are met only through that sum.
+The bank's worst VDD node in run bank_route_4 is an SRAM clock buffer
+(``sram_clock_buffer_1``, 4.76 mV, 0.68%), above the bank's clock share.
+At that buffer the top's drop at the bank's pins must stay below 0.92%
+(6.4 mV), not 1.3%, for the sum to pass.
+
+10 Known limitations
+====================
+
+The block's open items that concern the chip are listed below with the
+runs that measured them. Until the top is signed off, the figures of run
+signoff_1 are the latest for the top.
+
+==============================  ==================================================  =========================
+item                            figure                                              source
+==============================  ==================================================  =========================
+top's IR share missed           6.85% of VDD against 1.3% with the first grid,      runs signoff_1 and
+                                1.83% of VDD and 1.89% of VSS with the final grid   top_grid_1
+                                solved again on the same load
+skew across the hierarchy       211.1 ps at SS and 134.4 ps at FF, against 100 ps   run signoff_1, flat check
+bank's internal skew, flat      117.5 ps at SS and 83.7 ps at FF over 8,107 sinks,  run signoff_1, flat check
+                                against 80 ps
+invalidation has no response    ..                                                  interface specification,
+                                                                                    section 4.3
+SRAM views typical only         timing and power that rest on them are estimates    specification, section 4
+==============================  ==================================================  =========================
+
+The top's IR share is missed by about 40% even with the final grid, whose
+M8 and M9 straps are as wide and as close as the kit allows. The figures of
+run top_grid_1 come from the drop solved again in OpenROAD on the placement
+of run signoff_1 and only rank the grids. The figure that counts will come
+from sign-off on a top built with the final grid, which has not run. The
+levers left are the bump plan, with the nets alternating in both directions
+so that each net's bumps stand 50 um apart along a row, and the SRAM power,
+which is taken at an access in every cycle. A new bump plan would change
+the bump map of section 9.1.
+
+The skews are those of the project's flat timing across both levels
+(record of run signoff_1, section 3). In that run the top's registers
+averaged 652 ps at SS and the banks' 536 ps, so the top's register tree
+ended about 115 ps after the banks' registers. The bank's internal skew
+counts the SRAM clock pins, from the set-state registers (434 ps) to the
+child arrays' clock pins (620 ps). Sign-off's own skew of the bank of run
+bank_route_4 is 43.3 ps, but it counts registers only, not macro clock
+pins. The top's SRAM clocks, its distant leaf registers and the delay ahead
+of the bank clock pins (section 1.2) have changed since, and the flat check
+has not yet run on a routed top with the bank of run bank_route_4.
+
+An invalidation has no response (Murau-DNLC interface specification, section
+4.3), so the engine is never told that one has taken effect. Its effect is
+defined by port order alone (section 4, rule 3), and the engine must not
+wait for an answer. The 12 tag bits ``inv_data[311:300]`` are not read.
+
+The SRAM macros have typical-only views, so the SRAM paths, both levels'
+Liberty views and the SRAM power are estimates (section 8).

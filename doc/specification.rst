@@ -768,9 +768,15 @@ top_route_1 and top_trial_2 the 72 um spine with the first bank outline
 ``clk`` enters at the spine's north end. A trunk carries it to the middle of
 the die, where it branches at equal length to the four partition clock pins.
 Each partition builds its own tree from its pin. The tree builder ignores
-``set_clock_latency`` on pins, so the top's own registers are hung on taps
-that lie later than the partition pins by the partition's routed
-pin-to-register insertion delay. Every SRAM clock pin is driven by a buffer
+``set_clock_latency`` on pins, and in run signoff_1 it left the banks'
+registers 115 ps ahead of the top's at SS (211 ps of skew across the
+hierarchy in the project's flat check). After the tree, the top's flow
+therefore puts a chain of buffers (BUFx4f) ahead of each bank's clock pin
+until the pin's arrival plus the bank's insertion delay reaches the mean
+arrival at the top's own registers. The insertion delay is taken as the
+middle of the min and max clock-tree-path arcs of the bank's slow view
+(263.8 ps for the bank of run bank_route_4, whose sign-off reads a mean of
+303.4 ps at its port registers). Every SRAM clock pin is driven by a buffer
 of its own beside the macro, which hangs on the register tree. Every register group of
 eight bits or more that has an enable is clocked through a clock gate behind
 ``dnlc_clock_gate``, with ``scan_en`` on its test enable.
@@ -801,21 +807,29 @@ leaf carries a stub to one buffer input instead of the SRAM pin's 25 fF.
 Run bank_route_2 hung the SRAM pins on leaves 30 to 76 um away, and 5
 register clock pins on those leaves had 168.9 ps of slew at TT.
 
-Two steps follow at the top. The spine SRAMs' buffers move one level up,
+Three steps follow at the top. The spine SRAMs' buffers move one level up,
 onto the net that drives their leaf's buffer. On the leaf the SRAMs were
 clocked about 120 ps after the registers that write them, which sit behind
 clock gates on shorter branches, and their write pins took 3,114 of the
 top's 7,554 hold buffers (run signoff_1, hold-buffer census). Then every
 register that the tree builder handed to a leaf buffer more than 25 um away
-is moved to a new buffer of the leaf buffer's master beside it, driven from
-the leaf buffer's input, so that it keeps its depth in the tree. The tree
+is served from nearby: the leaf buffer moves to the middle of its registers
+where they lie within 25 um of it, and otherwise the distant registers go
+to a new BUFx4f beside them, driven from the leaf buffer's input, so that
+they keep their depth in the tree. Last, every clock gate whose registers
+are clocked more than 15 ps ahead of the mean of the top's registers gets
+buffers ahead of its clock pin, about 20 ps each at SS. The tree builder
+had clocked the miss port's queue 114 ps ahead of that mean (run
+top_route_4), which its input paths from ``miss_ready`` paid for. The tree
 builder hands registers to distant leaves where a region of a gated tree
 holds more registers than a leaf takes. In run signoff_1 the fill queue's
 registers at the die's south edge hung on a leaf buffer 60 to 75 um away,
 with 118.5 ps of clock slew at TT. On the placement of that run, the flow's
 slow-corner estimate read 97.8 ps of clock slew at worst with the tree
-builder's leaves, 43.4 ps with the limit at 35 um (323 buffers added) and
-26.6 ps at 20 um (767 buffers added).
+builder's leaves and 29.8 ps after these steps. Copying the leaf buffer
+(BUFx24) for every distant group instead, as run top_route_4 did with 527
+copies, made the legalizer move datapath cells far enough to add up to
+110 ps to input paths.
 
 ``ring_clk`` enters at the east edge, crosses the channel to the spine and is
 distributed to the five ring nodes. It is asynchronous to ``clk``, and the
