@@ -26,6 +26,8 @@ top_route_2       dnlc_top   grt     -109.3      -13,018    4.0     east edge ..
 signoff_1 bank    dnlc_bank  final   -19.5       -102.4     -6.8    0         0      16,894 die        c05e1b3
 signoff_1 top     dnlc_top   final   -77.3       -309.4     ..      0         0 (1)  94,917 die        0bfcdff, e522202
 bank_eco_1        dnlc_bank  eco     8.4         0          3.6     1         0      16,894 die        see its record
+bank_route_4      dnlc_bank  final   29.4        0          2.8     0         0      16,894 die        ea7ee7d
+top_route_4       dnlc_top   cts     -65.4       -22,174    8.0     0 (2)     ..     94,917 die        ace355d, 08025bf
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
 For top_route_2 the WNS and hold are the flow's estimates after the repair
@@ -37,4 +39,8 @@ clock tree. That of top_route_1 is the placed top's, bank pins included,
 with the routed bank's views. The
 top_place_2 record lists the eight intermediate placements (A to J) of the
 timing rework, failed ones too. mutants_1 records the mutant campaigns.
-The overflow of bank_eco_1 is that of its incremental global route.
+The overflow of bank_eco_1 is that of its incremental global route. For
+top_route_4 the WNS, TNS and hold are the flow's estimates after the repair
+that follows the tree, and (2) marks the overflow of the global route at
+which it was stopped. bank_route_4 is signed (SIGNOFF PASS); its figures
+are sign-off's.
