@@ -13,7 +13,13 @@ set ::dnlc_scan_free 1
 set ::clock_tree_built 1
 read_sdc $::env(CENSUS_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(CENSUS_SPEF)
+# Without a SPEF, as on a database before routing, the placement estimate
+if {$::env(CENSUS_SPEF) ne ""} {
+  read_spef $::env(CENSUS_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set out   $::env(CENSUS_OUT)
 set block [ord::get_db_block]
