@@ -33,9 +33,13 @@ fail on it too: static IR of 6.85% against the top's share of 1.3%, clock
 slew and skew, setup and hold, and 211 ps of skew across the hierarchy
 (`runs/signoff_1.rst`, section 3). The changes made for those failures
 (RTL of the miss and response ports, scan-port exceptions, a denser grid,
-the top's clock steps) are committed, and the top is being laid out again
-with them; no routed top of the current commit exists yet. The figures of
-the table below name the run that made each.
+the top's clock steps) are committed. The top laid out with them (run
+top_route_5, commit e0ffdf2) reached global route without overflow and
+with -18.0 ps of setup in the flow's estimate (-86.5 ps in run signoff_1),
+4,636 hold buffers (6,536) and every clock gate's enable met; its detailed
+route had not finished when this commit was made, so no routed top of the
+current commit has a verdict. The figures of the table below name the run
+that made each.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -53,10 +57,10 @@ the table below name the run that made each.
 | bank power on the virus window at TT | .. | 53.7 mW | bank_route_4 |
 | top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | signoff_1 |
 | top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | signoff_1 (`make own-checks-top`) |
-| top setup and hold (`signoff`, bank views) | no violation | setup -88.7 ps (SS), hold -9.2 ps (FF) | signoff_1 |
+| top setup and hold (`signoff`, bank views) | no violation | setup -88.7 ps (SS), hold -9.2 ps (FF); the flow's estimate at global route -18.0 ps of setup in run top_route_5 | signoff_1; top_route_5 |
 | flat timing across the hierarchy | no violation | setup -77.2 ps (SS), hold -69.2 ps (SS) and -46.9 ps (FF) | signoff_1 (`make flat-timing`) |
 | clock skew across the hierarchy | 100 ps | 211.1 ps at SS | signoff_1 (`make clock-skew`) |
-| top clock slew (TT) | 60 ps | 118.5 ps (47 pins) | signoff_1 |
+| top clock slew (TT) | 60 ps | 118.5 ps (47 pins); 29.8 ps at SS in the flow's estimate of the new tree steps on signoff_1's placement | signoff_1; top_route_4 record |
 | top static IR at the virus power | 1.3% (its share) | 6.85% VDD, 6.02% VSS; about 1.8% with the current grid on the same placement | signoff_1; top_grid_1 |
 | combined IR at 1.25 times the virus power | 3% a rail, 2% at clock cells | 8.4%; 8.1% | signoff_1 (`make ir-combined`) |
 | top routing, DRC, LVS | clean | no marker, DRC and LVS passed | signoff_1 |
