@@ -1283,12 +1283,18 @@ assertions are now armed by that reset. Line and branch coverage is 100% at
 both levels, and ``make ci`` checks it at every landing. From the freeze on,
 an RTL change needs a reason from a report, a review or a failing test.
 
-One change followed the freeze, with its reason in runs top_route_2 and
-signoff_1, where the enables of the miss port's and the response channels'
-clock gates failed setup from ``miss_ready`` and ``rsp_ready``. Those inputs
-now reach only D inputs (sections 3.3 and 9.1). The miss port queue gained
-its third entry, and the top's count at synthesis rose from 43,083 to
-45,790 cells, of which 314 are new flops.
+Two changes followed the freeze. The first has its reason in runs
+top_route_2 and signoff_1, where the enables of the miss port's and the
+response channels' clock gates failed setup from ``miss_ready`` and
+``rsp_ready``. Those inputs now reach only D inputs (sections 3.3 and 9.1).
+The miss port queue gained its third entry, and the top's count at
+synthesis rose from 43,083 to 45,790 cells, of which 314 are new flops.
+The second has its reason in the top's gate-level runs of run signoff_1,
+which start every register at one, so that the banks leave reset two edges
+after time zero: the bank's checks had been armed by the reset only through
+``rst_n``, and the bank queue's bound check fired in every run. Every bank
+check now also waits for the first reset. It changes no logic, and the
+bank's synthesized netlist kept its logic.
 
 Besides the testbench, two short checks of the project's own run on the
 design. ``make xcheck`` simulates ``dnlc_top`` in four-state logic (Icarus)
