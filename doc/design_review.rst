@@ -10,7 +10,9 @@ specification carries every fix. Findings S1 to S6 come from a second review
 of the changes that followed, and S7 was found while the interface
 specification was written. C1 and C2 come from a review of the change to
 the miss and response ports after the freeze (Murau-DNLC specification,
-section 13), and the fix of C1 is not yet in the RTL. F1 to F3 come from the
+section 13). C3 and C4 come from a review of the third change after the
+freeze, which replaces the shifting miss port queue by a read pointer and
+so also removes the logic of C1. F1 to F3 come from the
 two Murphi models, whose counterexamples P1 to P8 and M1 to M8 each confirm
 one of the fixes above when that fix is removed. Runs of the testbench are
 named by their ``test=`` argument, and the message model and the pipeline
@@ -267,3 +269,57 @@ that cover them.
        occupancy, toggling, response order), ``test=reset_core`` (core reset
        at each edge of a miss word's life), ``test=inv_race`` (invalidation
        matching a parked miss word), and the next routed top
+   * - C3
+     - The specification, section 10.1, still says that every output budget
+       covers a clock-to-output from a port register next to its pin and a
+       short wire. After the change ``miss_data`` is selected from three
+       entries, each of the three ``read_pointer`` bits drives 312 AND-OR
+       inputs, and every entry register launches from its own clock gate. In
+       run top_route_5 the gate of queue entry 1 fed its registers at about
+       698 ps (486.9 ps at the gate and 211.5 ps below it), 47 ps behind the
+       mean of 651.7 ps to which the port delays are referred. This output
+       path has not been timed in any synthesis or layout, so the 440 ps of
+       the miss port are not yet shown to hold.
+     - low
+     - Describe the miss port's output path in section 10.1 and derive it
+       (pointer fan-out, select level, entry clock offset). Place the
+       read pointer and the select cells at the south pins, and take the
+       entry gates' lag behind the mean into the derivation.
+     - the next routed top (``miss_data`` output slack at SS and hold at FF)
+   * - C4
+     - Worked, no fault. The cases were:
+
+       * ``miss_ready`` falling and rising at every edge with 0 to 3 words
+         queued, toggling every cycle, with an allocation at the transfer
+         edge and at the edge after, and with both pointers wrapping from
+         entry 2 to entry 0. An allocation writes only the entry under the
+         write pointer, which equals the read pointer only with 0 or 3
+         words queued, and the grant's count keeps an allocation from
+         meeting 3. Every word leaves once and in allocation order,
+         ``miss_data`` holds while stalled, and the queue count never exceeds
+         the grant's count.
+       * A core reset with 0, 1, 2 or 3 words queued, and with words queued
+         while the port is closed (edges F + 1 to F + 3). ``miss_valid`` is
+         low from F + 1, the pointers, the count and ``transfer_seen`` clear
+         at F + 3, and the first allocation after reset writes entry 0 and
+         is sent from it.
+       * An invalidation matching a miss whose word waits in any queue entry.
+         The match is made on the 32 miss-table entries, which the queue
+         change does not touch.
+       * In the RTL ``miss_ready`` reaches 7 registers: ``read_pointer`` (3),
+         ``queue_count`` (2), ``transfer_seen`` and the misses-sent event.
+         The entry gates open on ``allocate`` and ``write_pointer``, both
+         from registers. The entries no longer shift, so the hold path from
+         entry 1 to entry 0 (-9.2 ps at FF in run signoff_1) is gone.
+
+       A monitor bound to the queue outside the repository counted, in
+       ``test=backpressure``, every occupancy from 0 to 3, stalls at 1 to 3
+       words, transfers with an allocation at 1 and 2 words, and 1,188 wraps
+       of each pointer, and in ``test=reset_core`` core resets entered with
+       0 to 3 words queued. All twelve runs of the testbench pass with the
+       change and its queue assertions.
+     - none
+     - None. The synthesized count of 7 registers and the cell count of the
+       specification, section 13, were not rebuilt here.
+     - ``test=backpressure`` (miss-port ready sweep), ``test=reset_core``,
+       ``test=inv_race``, and the next routed top

@@ -264,17 +264,39 @@ the new entry's uncacheable flag. The allocated entry advances its
 generation count, the name is written into rows 0 to 31 of the name store,
 and the miss word leaves on the miss port.
 
-At most three misses wait for the walker, one in the miss port register and
-two in its skid. Apart from the event register of the misses-sent counter,
-``miss_ready`` reaches only this queue, where it selects between shifting
-and holding the words, and its transfers reach the grant through a
-register. The grant therefore counts a miss from its grant to the
-edge after its transfer, and no further channel is granted while three are
-counted. The third entry covers that extra edge, so a word leaves in every
-cycle in which ``miss_ready`` is high and a word is waiting. A short miss
-stays counted for at least four cycles (its beat, the allocation, the port
-register and the registered transfer), so with ``miss_ready`` held high the
-grant sustains three short misses every four cycles.
+At most three misses wait for the walker, in a queue of three 312-bit
+entries. At allocation the miss word is written into the entry that the
+write pointer names, through that entry's own clock gate, and it stays there
+until it leaves. A one-hot read pointer names the oldest word, and
+``miss_data`` is the entry that it selects through one AND-OR level, so the
+output path starts at the read pointer and the entry registers and has the
+port's 440 ps (section 10.1). ``miss_valid`` is high while the queue's count
+is not zero and the port is open. Both pointers step through entries 0, 1
+and 2 in turn, the read pointer at each transfer and the write pointer at
+each allocation.
+
+The registers that ``miss_ready`` reaches are listed below. It reaches no
+data flop and no clock-gate enable.
+
+============================  ====  ============================================
+register                      bits  at a transfer
+============================  ====  ============================================
+``read_pointer``              3     moves to the next entry
+``queue_count``               2     falls by one, unless an allocation adds one
+``transfer_seen``             1     is set for one cycle
+misses-sent event (top)       1     is set for one cycle
+============================  ====  ============================================
+
+The transfers reach the grant only through ``transfer_seen``. The grant
+therefore counts a miss from its grant to the edge after its transfer, and
+no further channel is granted while three are counted. An allocation thus
+never finds the queue full, and it never writes the entry under the read
+pointer while a word waits there. The third entry covers the extra edge of
+the count, so a word leaves in every cycle in which ``miss_ready`` is high
+and a word is waiting. A short miss stays counted for at least four cycles
+(its beat, the allocation, the queue and the registered transfer), so with
+``miss_ready`` held high the grant sustains three short misses every four
+cycles.
 
 3.4 Fill
 --------
@@ -785,10 +807,12 @@ The tree builder places each clock gate ahead of its registers, so the gate
 sees the clock edge earlier than they do by its subtree's latency (115 to
 177 ps at SS for the gates of the miss port and the response channels in
 run top_route_2). No gate enable is therefore taken from ``miss_ready`` or
-``rsp_ready``, which arrive 470 ps and 375 ps after the clock. They select
-between load and hold at the D inputs of the miss port queue, the response
-port register and the response buffers, whose gates open on registered
-state, so a gate may open in a cycle in which its registers hold.
+``rsp_ready``, which arrive 470 ps and 375 ps after the clock. ``rsp_ready``
+selects between load and hold at the D inputs of the response port register
+and the response buffers, whose gates open on registered state, so a gate
+may open in a cycle in which its registers hold. ``miss_ready`` moves only
+the miss port queue's read pointer and count (section 3.3), and each queue
+entry's gate opens only on an allocation to that entry.
 
 The flow builds each level's tree with OpenROAD's tree builder at the slow
 corner. At the top it treats the four partition clock pins as macro sinks
@@ -879,7 +903,14 @@ every port in ``shift``           10 ns     4.5 ns      5,472 ps
 
 Inside the block, each budget holds the path between the pin and its port
 register. The port registers sit next to their pins, so each budget covers a
-clock-to-output or a setup and a short wire.
+clock-to-output or a setup and a short wire. The miss word is the exception:
+``miss_data`` is selected from the three queue entries by the read pointer,
+whose three bits each drive 312 AND-OR gates, so its 440 ps hold the
+entry's clock-to-output, the select level and the wire to the south pins,
+less the lag of the entry's clock behind the mean clock arrival from which
+the port delays count (about 47 ps for entry 1 in run top_route_5). The
+entries, the pointer and the select gates must therefore be placed by the
+south pins; the path has not been timed in a layout yet.
 
 10.2 Partition budgets
 ----------------------
@@ -1283,7 +1314,7 @@ assertions are now armed by that reset. Line and branch coverage is 100% at
 both levels, and ``make ci`` checks it at every landing. From the freeze on,
 an RTL change needs a reason from a report, a review or a failing test.
 
-Two changes followed the freeze. The first has its reason in runs
+Three changes followed the freeze. The first has its reason in runs
 top_route_2 and signoff_1, where the enables of the miss port's and the
 response channels' clock gates failed setup from ``miss_ready`` and
 ``rsp_ready``. Those inputs now reach only D inputs (sections 3.3 and 9.1).
@@ -1295,6 +1326,18 @@ after time zero: the bank's checks had been armed by the reset only through
 ``rst_n``, and the bank queue's bound check fired in every run. Every bank
 check now also waits for the first reset. It changes no logic, and the
 bank's synthesized netlist kept its logic.
+
+The third has its reason in run top_route_5, whose setup misses after the
+global route (-29.2 ps at 337 endpoints, flow estimate at SS) were the D
+inputs of the miss port queue. There ``miss_ready`` reached 629 D inputs, most of them the
+shift and hold selects of queue entries 0 and 1, and the buffer tree that
+drove them did not fit in the port's 440 ps. The queue's words now stay
+where allocation writes them, and a read pointer selects the oldest
+(section 3.3). In the synthesized top ``miss_ready`` reaches 7 registers and
+no clock-gate pin, and the top's count fell from 45,790 to 43,781 cells.
+The port's behaviour and the grant's count are unchanged, and the testbench
+still sends 756 short-name miss words a kilocycle with ``miss_ready`` held
+high.
 
 Besides the testbench, two short checks of the project's own run on the
 design. ``make xcheck`` simulates ``dnlc_top`` in four-state logic (Icarus)

@@ -159,8 +159,9 @@ module dnlc_miss_table
   logic                      held_entry_long;
 
   // Miss port queue
-  logic [PORT_DEPTH-1:0]     queue_valid;
-  logic [PORT_DEPTH-1:0]     queue_valid_next;
+  logic [PORT_DEPTH-1:0]     read_pointer;
+  logic [PORT_DEPTH-1:0]     write_pointer;
+  logic [1:0]                queue_count;
   logic [PORT_W-1:0]         queue_word [PORT_DEPTH];
   logic                      miss_transfer;
   logic                      transfer_seen;
@@ -532,7 +533,7 @@ module dnlc_miss_table
 
   assign miss_word = {assembly_index, generation_next, assembly_parent, assembly_length, assembly_upper, assembly_lower};
 
-  assign miss_valid    = queue_valid[0] && port_open;
+  assign miss_valid    = queue_count != 2'd0 && port_open;
   assign miss_transfer = miss_valid && miss_ready;
 
   // Registered transfer for the grant's count
@@ -547,76 +548,67 @@ module dnlc_miss_table
   // Port queue
   // ---------------------------------------------------------------------------
 
-  // Entry 0 is the port register and entries 1 and 2 are its skid, filled in
-  // order. The third entry covers the cycle by which the grant's count lags
-  // the port. miss_ready only selects, at each entry's D input, between
-  // shifting the queue and holding it, so it reaches no clock-gate enable.
+  // Each word stays in the entry that its allocation wrote, and the read
+  // pointer selects the oldest onto miss_data. miss_ready moves only the
+  // pointer and the count and reaches no data flop or gate enable.
   for (genvar q = 0; q < PORT_DEPTH; q++) begin : g_queue
-    logic              upper_valid;
-    logic              lower_valid;
     logic              entry_clk;
     logic [PORT_W-1:0] word;
 
-    if (q == 0) begin : g_first
-      assign lower_valid = 1'b1;
-    end
-    else begin : g_later
-      assign lower_valid = queue_valid[q - 1];
-    end
-
     dnlc_clock_gate u_entry_gate (
       .clk     (clk),
-      .en      (upper_valid || (allocate && lower_valid)),
+      .en      (allocate && write_pointer[q]),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );
 
-    // An allocation never finds the last entry taken, so that entry is
-    // written without a hold path and miss_ready stays off its 312 bits.
-    if (q == PORT_DEPTH - 1) begin : g_write
-      assign upper_valid = 1'b0;
-
-      always_ff @(posedge entry_clk) begin
-        word <= miss_word;
-      end
-    end
-    else begin : g_shift
-      logic [PORT_W-1:0] candidate;
-
-      assign upper_valid = queue_valid[q + 1];
-      assign candidate   = upper_valid ? queue_word[q + 1] : miss_word;
-
-      always_ff @(posedge entry_clk) begin
-        word <= (miss_transfer || !queue_valid[q]) ? candidate : word;
-      end
+    always_ff @(posedge entry_clk) begin
+      word <= miss_word;
     end
 
-    assign queue_word[q]       = word;
-    assign queue_valid_next[q] = miss_transfer ? upper_valid || (allocate && queue_valid[q])
-                                               : queue_valid[q] || (allocate && lower_valid);
+    assign queue_word[q] = word;
   end
 
+  // Pointers and count
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      queue_valid <= '0;
-    else
-      queue_valid <= queue_valid_next;
+    if (!rst_n) begin
+      read_pointer  <= PORT_DEPTH'(1);
+      write_pointer <= PORT_DEPTH'(1);
+      queue_count   <= 2'd0;
+    end
+    else begin
+      if (miss_transfer)
+        read_pointer <= {read_pointer[PORT_DEPTH-2:0], read_pointer[PORT_DEPTH-1]};
+      if (allocate)
+        write_pointer <= {write_pointer[PORT_DEPTH-2:0], write_pointer[PORT_DEPTH-1]};
+      queue_count <= queue_count + 2'(allocate) - 2'(miss_transfer);
+    end
   end
 
-  assign miss_data = queue_word[0];
+  // One-hot pointers keep the output select to one AND-OR level behind the
+  // entry registers.
+  always_comb begin
+    miss_data = '0;
+    for (int q = 0; q < PORT_DEPTH; q++) begin
+      if (read_pointer[q])
+        miss_data = miss_data | queue_word[q];
+    end
+  end
 
   // Queue checks
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(allocate && queue_valid[PORT_DEPTH-1]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot(read_pointer) && $onehot(write_pointer));
 
-  for (genvar q = 1; q < PORT_DEPTH; q++) begin : g_queue_order
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !queue_valid[q] || queue_valid[q - 1]);
-  end
+  // Write pointer leads the read pointer by the count
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    write_pointer == PORT_DEPTH'(({read_pointer, read_pointer} << queue_count) >> PORT_DEPTH));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(allocate && queue_count == 2'(PORT_DEPTH)));
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
-    !$past(rst_n && miss_valid && !miss_ready) || (queue_valid[0] && miss_data == $past(miss_data)));
+    !$past(rst_n && miss_valid && !miss_ready) || (queue_count != 2'd0 && miss_data == $past(miss_data)));
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
-    32'(outstanding) - 32'(transfer_seen) >= 32'($countones(queue_valid)) + 32'(allocate));
+    32'(outstanding) - 32'(transfer_seen) >= 32'(queue_count) + 32'(allocate));
 
   // ===========================================================================
   // Fill-queue reads

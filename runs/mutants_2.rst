@@ -255,3 +255,16 @@ such as the late count of section 5, or the bank's survivor 108, therefore
 passes the bench, and stating these rates would make both testable. No
 gate-level simulation was run, and no second draw (``--seed``) was tried
 on the changed logic.
+
+8 Campaign on the pointer-read miss queue
+=========================================
+
+After the third change after the freeze (the miss port's queue read by a
+pointer), the top's bench passed all twelve runs with 100% of lines and
+branches, ``make xcheck`` passed, and ``signoff run signoff/dnlc_top.toml
+--only mutants -j 4`` on the working tree on top of commit 695d28a with the
+change caught 28 of 30 mutants (93.3%) and 19 of 20 in control logic (95%).
+The survivors are the same three as before: the fill buffer's ``allocated``
+constant, the name compare's length bit 2 and ``e3_tag_read``, argued in
+the record of run mutants_1. No drawn mutant fell in the changed queue; a
+copy with the write pointer held still failed 10 of the 12 runs.

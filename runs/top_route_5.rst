@@ -27,12 +27,15 @@ figure                          signoff_1           top_route_4         top_rout
 ==============================  ==================  ==================  ==================
 setup after the tree's repair   -94.4 ps (11)       -65.4 ps (1,051)    -34.8 ps (882)
 hold buffers at the tree        6,536               5,809               4,636
-setup after the global route    -86.5 ps            ..                  -18.0 ps (161)
+setup after the global route    -86.5 ps            ..                  -29.2 ps (337)
 global route overflow; usage    0; 35.8%            0; 38.4%            0; 38.2%
 ==============================  ==================  ==================  ==================
 
-The remaining setup misses are the miss port's queue behind ``miss_ready``,
-which fans out to 629 D inputs within its 470 ps budget.
+The global route's setup repair reached -18.0 ps (161 endpoints), and the
+hold repair that followed (326 buffers) left -29.2 ps (337 endpoints) after
+a second setup pass. The remaining setup misses are the miss port's queue
+behind ``miss_ready``, which fans out to 629 D inputs within its 470 ps
+budget.
 
 2 Hold buffers by class
 =======================

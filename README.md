@@ -35,7 +35,7 @@ slew and skew, setup and hold, and 211 ps of skew across the hierarchy
 (RTL of the miss and response ports, scan-port exceptions, a denser grid,
 the top's clock steps) are committed. The top laid out with them (run
 top_route_5, commit e0ffdf2) reached global route without overflow and
-with -18.0 ps of setup in the flow's estimate (-86.5 ps in run signoff_1),
+with -29.2 ps of setup in the flow's estimate (-86.5 ps in run signoff_1),
 4,636 hold buffers (6,536) and every clock gate's enable met; its detailed
 route had not finished when this commit was made, so no routed top of the
 current commit has a verdict. The figures of the table below name the run
@@ -57,7 +57,7 @@ that made each.
 | bank power on the virus window at TT | .. | 53.7 mW | bank_route_4 |
 | top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | signoff_1 |
 | top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | signoff_1 (`make own-checks-top`) |
-| top setup and hold (`signoff`, bank views) | no violation | setup -88.7 ps (SS), hold -9.2 ps (FF); the flow's estimate at global route -18.0 ps of setup in run top_route_5 | signoff_1; top_route_5 |
+| top setup and hold (`signoff`, bank views) | no violation | setup -88.7 ps (SS), hold -9.2 ps (FF); the flow's estimate at global route -29.2 ps of setup in run top_route_5 | signoff_1; top_route_5 |
 | flat timing across the hierarchy | no violation | setup -77.2 ps (SS), hold -69.2 ps (SS) and -46.9 ps (FF) | signoff_1 (`make flat-timing`) |
 | clock skew across the hierarchy | 100 ps | 211.1 ps at SS | signoff_1 (`make clock-skew`) |
 | top clock slew (TT) | 60 ps | 118.5 ps (47 pins); 29.8 ps at SS in the flow's estimate of the new tree steps on signoff_1's placement | signoff_1; top_route_4 record |
@@ -86,11 +86,14 @@ that made each.
 - The interface specification gives the invalidation no response (section
   4.3), where the plan answers it with status invalidated; its tag field is
   listed as an unread input in the top's sign-off configuration.
-- Clock gates whose enables come from the lookup and invalidation valids
-  and the fill port (`u_inv_in` copies, `u_fill_queue/u_input_gate`) were
-  40 ps short after the tree of run signoff_1; the gate balancing now
-  delays early gated groups, and the next routed top will show whether
-  that suffices.
+- Clock gates: after the tree of run top_route_5 every one of the 203 gate
+  enables meets setup in the flow's estimate (worst +11.9 ps, the fill
+  port's input gate); a routed top has not confirmed it.
+- The miss port's queue behind `miss_ready` was the last setup miss of run
+  top_route_5 (-29.2 ps at global route). The queue is now read by a
+  pointer, so that `miss_ready` reaches 7 registers instead of 629 (third
+  change after the freeze, specification section 13); that RTL has not
+  been laid out, so the top's next run is to show the path closed.
 - The miss port's rate (756 short misses a kilocycle with `miss_ready`
   high) and the rate at which held responses drain are printed by the bench
   but not bounded by the interface specification, so a mutant that only
