@@ -28,6 +28,7 @@ signoff_1 top     dnlc_top   final   -77.3       -309.4     ..      0         0 
 bank_eco_1        dnlc_bank  eco     8.4         0          3.6     1         0      16,894 die        see its record
 bank_route_4      dnlc_bank  final   29.4        0          2.8     0         0      16,894 die        ea7ee7d
 top_route_4       dnlc_top   cts     -65.4       -22,174    8.0     0 (2)     ..     94,917 die        ace355d, 08025bf
+top_route_5       dnlc_top   grt     -29.2       -2,388     8.0     0         ..     94,917 die        e0ffdf2
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
 For top_route_2 the WNS and hold are the flow's estimates after the repair
@@ -41,6 +42,6 @@ top_place_2 record lists the eight intermediate placements (A to J) of the
 timing rework, failed ones too. mutants_1 records the mutant campaigns.
 The overflow of bank_eco_1 is that of its incremental global route. For
 top_route_4 the WNS, TNS and hold are the flow's estimates after the repair
-that follows the tree, and (2) marks the overflow of the global route at
+that follows the tree, and for top_route_5 after the global route's repair, and (2) marks the overflow of the global route at
 which it was stopped. bank_route_4 is signed (SIGNOFF PASS); its figures
 are sign-off's.
