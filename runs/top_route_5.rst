@@ -280,3 +280,15 @@ u_ring_node/u_hold_gate/u_icg                                            192    
 u_miss_table/u_history1_gate/u_icg                                        71       604.9    128.1      628.5
 u_ring_node/u_copy_gate/u_icg                                            192       512.5    125.3     9619.8
 =================================================================  =========  ==========  =======  =========
+
+4 Detailed route
+================
+
+The detailed route was run from the global route's database at 14
+threads (the ORFS steps of the route stage, started by hand with a higher
+thread count). Its first pass ended with 34,666 markers (26,668 in run
+signoff_1) and its second pass stood at 12,725 markers at 80% when it was
+stopped, after an hour, to lay out the third RTL change instead (run
+top_route_6). No routed database of this run exists, and the first pass
+alone shows no more than that the denser grid leaves the router about 30%
+more work at the start.
