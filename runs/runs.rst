@@ -22,7 +22,7 @@ top_trial_1       dnlc_top   grt     ..          ..         ..      13,766    ..
 top_route_1       dnlc_top   grt     -2.3        -11.0      ..      30,103    ..     88,522 die        see its record
 top_trial_2       dnlc_top   grt     -48.7       -4,874     ..      0         ..     88,522 die        e4e8db1
 bank_route_3      dnlc_bank  final   -10.3       -21.6      -1.4    0         0      16,894 die        e4e8db1
-top_route_2       dnlc_top   grt     -109.3      -13,018    4.0     east edge ..     94,917 die        b8f0c5b
+top_route_2       dnlc_top   grt     -109.3      -13,018    4.0     east (3)  ..     94,917 die        b8f0c5b
 signoff_1 bank    dnlc_bank  final   -19.5       -102.4     -6.8    0         0      16,894 die        c05e1b3
 signoff_1 top     dnlc_top   final   -77.3       -309.4     ..      0         0 (1)  94,917 die        0bfcdff, e522202
 bank_eco_1        dnlc_bank  eco     8.4         0          3.6     1         0      16,894 die        see its record
@@ -44,6 +44,7 @@ timing rework, failed ones too. mutants_1 records the mutant campaigns.
 The overflow of bank_eco_1 is that of its incremental global route. For
 top_route_4 the WNS, TNS and hold are the flow's estimates after the repair
 that follows the tree, and for top_route_5 and top_route_6 after the global route's repair
-(top_route_6 before its hold repair), and (2) marks the overflow of the global route at
+(top_route_6 before its hold repair), and (3) marks the overflow at the
+east edge that stopped top_route_2's global route, and (2) marks the overflow of the global route at
 which it was stopped. bank_route_4 is signed (SIGNOFF PASS); its figures
 are sign-off's.
