@@ -29,7 +29,7 @@ bank_eco_1        dnlc_bank  eco     8.4         0          3.6     1         0 
 bank_route_4      dnlc_bank  final   29.4        0          2.8     0         0      16,894 die        ea7ee7d
 top_route_4       dnlc_top   cts     -65.4       -22,174    8.0     0 (2)     ..     94,917 die        ace355d, 08025bf
 top_route_5       dnlc_top   grt     -29.2       -2,388     8.0     0         ..     94,917 die        e0ffdf2
-top_route_6       dnlc_top   grt     -7.5        -43.4      ..      0         ..     94,917 die        97c2605
+top_route_6       dnlc_top   grt     -12.4       -101.0     7.1     0         ..     94,917 die        97c2605
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
 For top_route_2 the WNS and hold are the flow's estimates after the repair
@@ -44,7 +44,7 @@ timing rework, failed ones too. mutants_1 records the mutant campaigns.
 The overflow of bank_eco_1 is that of its incremental global route. For
 top_route_4 the WNS, TNS and hold are the flow's estimates after the repair
 that follows the tree, and for top_route_5 and top_route_6 after the global route's repair
-(top_route_6 before its hold repair), and (3) marks the overflow at the
+(for top_route_6 the stage's final report), and (3) marks the overflow at the
 east edge that stopped top_route_2's global route, and (2) marks the overflow of the global route at
 which it was stopped. bank_route_4 is signed (SIGNOFF PASS); its figures
 are sign-off's.

@@ -5,7 +5,10 @@ Run top_route_6: the pointer-read miss queue
 The top of commit 97c2605 (the miss port's queue read by a pointer) with
 the bank of run bank_route_4, laid out with ``make cts-top`` and ``make
 route-top`` at 14 threads. It was judged at the global route; its detailed
-route had not run when the session's work was committed.
+route had started but not finished when the session's work was committed.
+The global route's setup repair reached -7.5 ps at 14 endpoints, and its
+hold repair then added 132 buffers; the stage's final report reads -12.4 ps
+of setup (TNS -101 ps) and +7.1 ps of hold.
 
 1 Figures
 =========
@@ -19,7 +22,8 @@ figure                          top_route_5         top_route_6
 cells at synthesis              45,790              43,781
 setup after the tree's repair   -34.8 ps (882)      -15.9 ps (14)
 hold buffers at the tree        4,636               2,110
-setup after the global route    -18.0 ps (161)      -7.5 ps (14)
+setup after the global route    -29.2 ps (337)      -12.4 ps (TNS -101 ps)
+hold after the global route     +8.0 ps             +7.1 ps
 global route overflow; usage    0; 38.2%            0; 37.4%
 ==============================  ==================  ==================
 

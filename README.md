@@ -40,9 +40,9 @@ with -29.2 ps of setup in the flow's estimate (-86.5 ps in run signoff_1),
 route had not finished when this commit was made. Its last setup misses,
 the miss port's queue behind `miss_ready`, led to a third RTL change after
 the freeze (commit 97c2605, the queue read by a pointer). Laid out with it
-to the global route (run top_route_6), the top reads -7.5 ps of setup at 14
-endpoints in the flow's estimate, with no overflow and 2,110 hold buffers
-at the tree; three clock gates whose enables come from port valids are
+to the global route (run top_route_6), the top reads -12.4 ps of setup
+(TNS -101 ps) and +7.1 ps of hold in the flow's estimate, with no overflow
+and 2,110 hold buffers at the tree; three clock gates whose enables come from port valids are
 short by up to 14.3 ps. No routed top of the current commit has a verdict. The figures
 of the table below name the run that made each.
 
@@ -62,7 +62,7 @@ of the table below name the run that made each.
 | bank power on the virus window at TT | .. | 53.7 mW | bank_route_4 |
 | top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | signoff_1 |
 | top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | signoff_1 (`make own-checks-top`) |
-| top setup and hold (`signoff`, bank views) | no violation | setup -88.7 ps (SS), hold -9.2 ps (FF); the flow's estimate at global route -7.5 ps of setup in run top_route_6 | signoff_1; top_route_6 |
+| top setup and hold (`signoff`, bank views) | no violation | setup -88.7 ps (SS), hold -9.2 ps (FF); the flow's estimate at global route -12.4 ps of setup and +7.1 ps of hold in run top_route_6 | signoff_1; top_route_6 |
 | flat timing across the hierarchy | no violation | setup -77.2 ps (SS), hold -69.2 ps (SS) and -46.9 ps (FF) | signoff_1 (`make flat-timing`) |
 | clock skew across the hierarchy | 100 ps | 211.1 ps at SS | signoff_1 (`make clock-skew`) |
 | top clock slew (TT) | 60 ps | 118.5 ps (47 pins); 29.8 ps at SS in the flow's estimate of the new tree steps on signoff_1's placement | signoff_1; top_route_4 record |
@@ -101,7 +101,8 @@ of the table below name the run that made each.
   specification section 13). Its output path through the select gates is
   not yet timed on a routed top (design review row C3).
 - The remaining setup misses at the global route of run top_route_6 are
-  the invalidation hash copies behind `inv_data` (-7.5 ps, 14 endpoints).
+  the invalidation hash copies behind `inv_data` (-12.4 ps in the final
+  estimate).
 - The miss port's rate (756 short misses a kilocycle with `miss_ready`
   high) and the rate at which held responses drain are printed by the bench
   but not bounded by the interface specification, so a mutant that only
