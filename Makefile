@@ -82,7 +82,7 @@ SIGNOFF_JOBS ?= 8
 signoff-bank: abstract-bank
 	$(SIGNOFF) run signoff/dnlc_bank.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: finish-top signoff-bank
+signoff-top: $(if $(filter eco,$(TOP_VARIANT)),eco,finish)-top signoff-bank
 	$(SIGNOFF) run signoff/dnlc_top.toml -j $(SIGNOFF_JOBS)
 
 # Every level and every own check, each run to its end, so that one

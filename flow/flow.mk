@@ -153,7 +153,7 @@ $(eval $(call stage,bank,finish,Finishing,$(bank_STAMPS)/route.done,,$(TOOL_ROAD
 # hold inside a bank 4 to 6 ps worse than the bank alone.
 bank_ECO = FLOW_VARIANT=eco DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10
 $(eval $(call stage,bank,eco,ECO,$(bank_STAMPS)/finish.done,\
-  flow/lib/eco.tcl $(bank_DIR)/eco.tcl $(bank_SDC_ALL),$(TOOL_ROAD),\
+  flow/lib/eco.tcl flow/lib/eco_stage.tcl $(bank_DIR)/eco.tcl $(bank_SDC_ALL),$(TOOL_ROAD),\
   $(bank_ECO) run RUN_SCRIPT=$(bank_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco DNLC_ECO_BASE=$(bank_VIEWS),\
   $(bank_ECO) do-6_report do-gds))
 
@@ -223,6 +223,17 @@ $(eval $(call stage,top,route,Routing,$(top_STAMPS)/cts.done,\
 $(eval $(call stage,top,finish,Finishing,$(top_STAMPS)/route.done,\
   $(bank_FINAL)/6_final.gds,$(TOOL_ROAD),\
   do-finish do-gds))
+
+# Timing repair on the routed top, written as the variant eco, as the bank's
+# above. The top is signed from this variant; TOP_VARIANT=base signs the
+# routed top without it.
+TOP_VARIANT ?= eco
+top_FINAL   = $(top_WORK)/results/asap7/dnlc_top/$(TOP_VARIANT)
+top_ECO = FLOW_VARIANT=eco DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10
+$(eval $(call stage,top,eco,ECO,$(top_STAMPS)/finish.done,\
+  flow/lib/eco.tcl flow/lib/eco_stage.tcl $(top_DIR)/eco.tcl $(top_SDC_ALL) $(bank_FINAL)/6_final.gds,$(TOOL_ROAD),\
+  $(top_ECO) run RUN_SCRIPT=$(top_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco DNLC_ECO_BASE=$(top_VIEWS),\
+  $(top_ECO) do-6_report do-gds))
 
 # -----------------------------------------------------------------------------
 # Checks and pictures

@@ -31,7 +31,7 @@ SCAN_BANK_TABLE          ?= $(SCAN_BANK_VIEWS)/scan_chains.tsv
 
 SCAN_TOP_VIEWS           ?= $(BUILD)/dnlc_top/results/asap7/dnlc_top/base
 SCAN_TOP_SIGNOFF_NETLIST  = $(BUILD)/signoff/dnlc_top/layout/final.v
-SCAN_TOP_FLOW_NETLIST    ?= $(SCAN_TOP_VIEWS)/6_final.v
+SCAN_TOP_FLOW_NETLIST    ?= $(BUILD)/dnlc_top/results/asap7/dnlc_top/$(or $(TOP_VARIANT),base)/6_final.v
 SCAN_TOP_NETLIST         ?= $(firstword $(wildcard $(SCAN_TOP_SIGNOFF_NETLIST) $(SCAN_TOP_FLOW_NETLIST)) \
                               $(SCAN_TOP_SIGNOFF_NETLIST))
 SCAN_TOP_TABLE           ?= $(SCAN_TOP_VIEWS)/scan_chains.tsv
