@@ -88,7 +88,7 @@ signoff-top: $(if $(filter eco,$(TOP_VARIANT)),eco,finish)-top signoff-bank
 # Every level and every own check, each run to its end, so that one
 # failure hides no other. The summary lists each step's result.
 SIGNOFF_STEPS = signoff-bank signoff-top views xcheck scan-sim-bank scan-sim-top \
-                flat-timing clock-skew ir-combined own-checks-bank own-checks-top
+                flat-timing clock-skew ir-combined ir-maps own-checks-bank own-checks-top
 
 signoff:
 	@mkdir -p $(BUILD)/signoff

@@ -324,6 +324,124 @@ proc worst_of {level net_name names} {
 }
 
 # -----------------------------------------------------------------------------
+# Instance tables
+# -----------------------------------------------------------------------------
+
+# With IR_TABLES set, every instance of the assembled top is written with its
+# box in the top's coordinates and the same drops that are judged below, one
+# table a net, for the IR maps of scripts/ir_map.py.
+proc microns {block value} {
+  return [format %.3f [expr {double($value) / [$block getDefUnits]}]]
+}
+
+proc kind_of {level inst} {
+  global clocks
+  set name   [plain [$inst getName]]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $clocks($level) $name]} {
+    switch -glob $master {
+      ICG*    { return "clock gate" }
+      INV*    -
+      CKINV*  { return "clock inverter" }
+      default { return "clock buffer" }
+    }
+  }
+  if {[[$inst getMaster] isBlock]} {
+    return [expr {$master eq [$::block(bank) getName] ? "partition" : "macro"}]
+  }
+  return cell
+}
+
+# A box of the bank placed as one copy. The copy's abstract must have the
+# bank's die as its outline, or the cells land in the wrong place.
+proc placed_box {copy box} {
+  global bank_die
+  set outline [$copy getBBox]
+  set width   [expr {[$bank_die xMax] - [$bank_die xMin]}]
+  set height  [expr {[$bank_die yMax] - [$bank_die yMin]}]
+  lassign [lmap value $box origin [list [$bank_die xMin] [$bank_die yMin] [$bank_die xMin] [$bank_die yMin]] {
+    expr {$value - $origin}
+  }] x0 y0 x1 y1
+  switch [$copy getOrient] {
+    R0      { }
+    MY      { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+    MX      { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+    R180    {
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+    default { stop "[plain [$copy getName]] is placed [$copy getOrient], which the tables do not map" }
+  }
+  return [list [expr {[$outline xMin] + $x0}] [expr {[$outline yMin] + $y0}] \
+    [expr {[$outline xMin] + $x1}] [expr {[$outline yMin] + $y1}]]
+}
+
+if {[info exists ::env(IR_TABLES)]} {
+  set bank_die [$block(bank) getDieArea]
+  set bank_size [list [expr {[$bank_die xMax] - [$bank_die xMin]}] [expr {[$bank_die yMax] - [$bank_die yMin]}]]
+  if {[$block(bank) getDefUnits] != [$block(top) getDefUnits]} {
+    stop "the bank has [$block(bank) getDefUnits] units a micron, the top [$block(top) getDefUnits]"
+  }
+  foreach copy $copies {
+    set outline [[$block(top) findInst $copy] getBBox]
+    set size [list [$outline getDX] [$outline getDY]]
+    if {$size ne $bank_size} {
+      stop "$copy is [join $size { x }] in the top, the bank's die [join $bank_size { x }]"
+    }
+  }
+  foreach level {bank top} {
+    set insts($level) [dict create]
+    foreach inst [$block($level) getInsts] {
+      dict set insts($level) [plain [$inst getName]] $inst
+    }
+  }
+  set die [$block(top) getDieArea]
+  file mkdir $::env(IR_TABLES)
+
+  foreach net_name $nets(top) {
+    set stream [open [file join $::env(IR_TABLES) $net_name.csv] w]
+    puts $stream "# supply_v $supply"
+    puts $stream "# scale $scale"
+    puts $stream "# limit_pct rail $limit(rail) clock $limit(clock)"
+    puts $stream "# share_pct bank_rail $budget(bank,rail) bank_clock $budget(bank,clock)\
+      top_rail $budget(top,rail) top_clock $budget(top,clock)"
+    puts $stream "# die_um [join [lmap edge [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+      microns $block(top) $edge
+    }]]"
+    puts $stream "Instance,Master,Level,Kind,X min,Y min,X max,Y max,Top mV,Bank mV,Combined pct"
+
+    # Spine cells and the copies carry the top's drop alone
+    dict for {name entry} $drops(top,$net_name) {
+      set inst [dict get $insts(top) $name]
+      set box  [$inst getBBox]
+      set drop [lindex $entry 0]
+      puts $stream [join [list $name [[$inst getMaster] getName] top [kind_of top $inst] \
+        {*}[lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $block(top) $edge }] \
+        [format %.4f [expr {1000.0 * $drop}]] 0.0000 \
+        [format %.5f [expr {100.0 * $scale * $drop / $supply}]]] ,]
+    }
+
+    # Bank cells carry the drop at their copy's pins and their own
+    dict for {name entry} $drops(bank,$net_name) {
+      set inst [dict get $insts(bank) $name]
+      set box  [$inst getBBox]
+      set kind [kind_of bank $inst]
+      set drop [lindex $entry 0]
+      foreach copy $copies {
+        set pin_drop [lindex [dict get $drops(top,$net_name) $copy] 0]
+        set placed [placed_box [dict get $insts(top) $copy] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        puts $stream [join [list $copy/$name [[$inst getMaster] getName] bank $kind \
+          {*}[lmap edge $placed { microns $block(top) $edge }] \
+          [format %.4f [expr {1000.0 * $pin_drop}]] [format %.4f [expr {1000.0 * $drop}]] \
+          [format %.5f [expr {100.0 * $scale * ($pin_drop + $drop) / $supply}]]] ,]
+      }
+    }
+    close $stream
+  }
+  result INFO tables "[join $nets(top) {, }] in $::env(IR_TABLES)"
+}
+
+# -----------------------------------------------------------------------------
 # Figures and verdicts
 # -----------------------------------------------------------------------------
 
