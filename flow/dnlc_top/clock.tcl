@@ -9,10 +9,14 @@ source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib clock.tcl]
 source [file join [file dirname [info script]] .. lib clock_leaves.tcl]
 
-# The SRAM clock buffers join their nearest ungated register leaves, one
-# level up, so that the SRAMs are clocked with the registers that write them
+# The SRAM clock buffers join their nearest ungated register leaves and then
+# move four levels up, to the root of the register tree. A level up, the
+# SRAMs were clocked about with their writers at SS but 100 ps after the
+# gated ones at FF, and with the macro's 50 ps of hold their write inputs
+# took 2,686 of the tree's 5,328 hold buffers (run top_route_9). Their
+# writes have over 500 ps of setup slack.
 clock_attach_buffers $::dnlc_sram_clock_buffers
-clock_lift_buffers $::dnlc_sram_clock_buffers 1
+clock_lift_buffers $::dnlc_sram_clock_buffers 4
 
 # Leaf buffers far from their registers move to them, or hand the distant
 # ones to small buffers beside them

@@ -266,66 +266,77 @@ proc clock_insert_chain {iterm count master prefix} {
 # groups up to 114 ps ahead of that mean (the miss port's queue in run
 # top_route_4), which costs their input paths as much, and a gate's enable
 # gains what its clock is delayed.
-proc clock_balance_gates {buffer_master tolerance} {
+proc clock_balance_gates {buffer_master tolerance {passes 3}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
+  set step 0.0
+  set added 0
+  set gates [dict create]
   set target [clock_register_mean]
-  set needs {}
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set needs {}
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set gclk [[$inst findITerm GCLK] getNet]
+      if {$gclk eq "NULL"} {
+        continue
+      }
+      set registers [clock_net_registers $gclk]
+      if {$registers eq ""} {
+        continue
+      }
+      set sum 0.0
+      foreach iterm $registers {
+        set sum [expr {$sum + [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]}]
+      }
+      set early [expr {$target - $sum / [llength $registers]}]
+      if {$early > $tolerance} {
+        lappend needs [list $inst $early]
+      }
     }
-    set gclk [[$inst findITerm GCLK] getNet]
-    if {$gclk eq "NULL"} {
-      continue
+    if {$needs eq ""} {
+      break
     }
-    set registers [clock_net_registers $gclk]
-    if {$registers eq ""} {
-      continue
-    }
-    set sum 0.0
-    foreach iterm $registers {
-      set sum [expr {$sum + [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]}]
-    }
-    set early [expr {$target - $sum / [llength $registers]}]
-    if {$early > $tolerance} {
-      lappend needs [list $inst $early]
-    }
-  }
-  if {$needs eq ""} {
-    puts "clock: no clock gate's registers more than $tolerance ps ahead of $target ps"
-    return
-  }
 
-  # One buffer ahead of the earliest gate measures a buffer's delay
-  set needs [lsort -real -decreasing -index 1 $needs]
-  lassign [lindex $needs 0] first early
-  set clock_pin [$first findITerm CLK]
-  set name [$first getName]
-  set before [get_property [get_pins $name/CLK] arrival_max_rise]
-  clock_insert_chain $clock_pin 1 $master clkbuf_gate
-  estimate_parasitics -placement
-  set step [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $before}]
-  if {$step <= 1.0} {
-    error "clock: a $buffer_master ahead of $name added $step ps"
-  }
-
-  set added 1
-  set index 0
-  foreach need $needs {
-    lassign $need inst early
-    set count [expr {int(round(($early - $tolerance / 2.0) / $step))}]
-    if {$index == 0} {
-      incr count -1
+    # One buffer ahead of the earliest gate measures a buffer's delay
+    set needs [lsort -real -decreasing -index 1 $needs]
+    set index 0
+    if {$step == 0.0} {
+      lassign [lindex $needs 0] first early
+      set name [$first getName]
+      set before [get_property [get_pins $name/CLK] arrival_max_rise]
+      clock_insert_chain [$first findITerm CLK] 1 $master clkbuf_gate
+      estimate_parasitics -placement
+      set step [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $before}]
+      if {$step <= 1.0} {
+        error "clock: a $buffer_master ahead of $name added $step ps"
+      }
+      incr added
+      dict set gates $name 1
+      set index 1
     }
-    if {$count > 0} {
+
+    # The rest, and from the second pass on those that the legalizer and the
+    # new loads left short. The aim stays the mean measured first, since
+    # the delayed groups raise the mean and with it every port's budget.
+    foreach need [lrange $needs $index end] {
+      lassign $need inst early
+      set count [expr {max(1, int(round(($early - $tolerance / 2.0) / $step)))}]
       clock_insert_chain [$inst findITerm CLK] $count $master clkbuf_gate
       incr added $count
+      dict set gates [$inst getName] 1
     }
-    incr index
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "clock: pass %d, %d clock gates whose registers led %.1f ps by over %.0f ps, mean now %.1f ps" \
+      $pass [llength $needs] $target $tolerance [clock_register_mean]]
   }
-  detailed_placement
-  estimate_parasitics -placement
-  puts [format "clock: %d buffers ahead of %d clock gates whose registers led the mean of %.1f ps by over %.0f ps (%.1f ps a buffer)" \
-    $added [llength $needs] $target $tolerance $step]
+  if {$added == 0} {
+    puts "clock: no clock gate's registers more than $tolerance ps ahead of the mean"
+    return
+  }
+  puts [format "clock: %d buffers ahead of %d clock gates in %d passes (%.1f ps a buffer)" \
+    $added [dict size $gates] [expr {min($pass, $passes)}] $step]
 }
