@@ -107,7 +107,7 @@ With the SRAMs at the register tree's root the repair meets hold, and the
 SRAM class drops by two thirds. A rising aim delays the port budgets with
 the mean, since they count from it, and loses. The fixed aim leaves one
 gate over the tolerance after three passes and gives the best setup. Both
-changes are in the flow from commit 72c3e34 on; the gated groups still
+changes are in the flow from commit 557ec0f on; the gated groups still
 late after the tree (up to +48 ps, ``u_fill_queue/u_head_gate``) are not
 touched by either. The input-port class (``lkp_data`` and ``fill_data``,
 whose minimum input delay of 0 counts from the mean arrival) is now the
