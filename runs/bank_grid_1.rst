@@ -162,3 +162,105 @@ from the signed layout of run bank_route_5 with the grid rebuilt under its
 routed wires, and global route was judged without pin access. The combined
 check of an assembled top with this bank has not run, and the sums in
 section 5 take the top's worst drop at the bank pins from run top_grid_2.
+
+7 In the flow
+=============
+
+The pair of variant A and the move of variant C are now part of the bank's
+flow. The grid script of the floorplan adds one M5 pair centred on the place
+where ``clock_buffer_macros`` puts an SRAM clock buffer, found from the
+placed SRAMs of way 1. In this floorplan it gives VSS at x = 68.678 to
+68.798 um and VDD at 68.870 to 68.990 um, the pair of variant A, and pdngen
+built the grid without a warning. After the tree is built, the bank's
+post-tree script calls ``clock_buffers_to_straps`` from the shared clock
+script, once the SDC has been read again and ahead of the repair. It takes
+every buffer or inverter whose output drives a cell that has a clock net on
+its own output. These are the root, level-one and delay buffers of every
+tree, the gated trees included, and no leaf buffer. Each is centred on the
+nearest M5 pair of the grid's special wires that is free in its row within
+6 um, fixed there, and the other cells are legalized around it.
+
+The floorplan, placement and tree stages were run with ``make -f
+flow/flow.mk cts-bank NUM_CORES=2`` on the synthesized netlist of run
+bank_route_5, whose stage hashes matched. Before the move the tree step
+reported the same clock latencies as the tree-stage database of run
+bank_route_5 (267.59 to 372.63 ps at SS), so the move is the only change to
+the tree. The tree step's own lines include:
+
+.. code-block:: text
+
+   clock: clkbuf_1_1__f_clk_regs moved -1.728 um to x = 28.458, pair centre 28.476
+   clock: 178 of 178 upper tree cells on M5 pairs, 243.6 um moved in all
+   [INFO RSZ-0032] Inserted 5985 hold buffers.
+
+Of the 178 cells, 69 moved by up to 1 um and 101 by 1 to 2.7 um. Eight
+moved by 3.3 to 5.3 um, because another cell had taken the nearest pair in
+their row or because a BUFx24 centred on the first pair would reach past
+the core's west edge. On the tree-stage database every moved cell is
+centred within 18 nm of a pair, which is the rounding to the site grid. The
+SRAM clock buffers of way 1 (x = 68.580 to 69.120 um) lie under both straps
+of the new pair. The legalizer places those of way 0 one row lower at
+x = 68.904 to 69.444 um, as in run bank_route_5, so the VDD strap lies over
+them and the VSS strap ends 0.106 um west of them.
+
+The table compares the tree stage of run bank_route_5 with this run. The
+repair figures are the tree step's own. The others come from one session on
+each tree-stage database, with the flow's SDC and the placement estimate of
+parasitics, and the arrivals are the latest rising arrivals at SS.
+
+==================================  ======================  ======================
+figure                              bank_route_5            this run
+==================================  ======================  ======================
+setup after repair (margin 40 ps)   +41.5 ps                +40.6 ps
+hold after repair (margin 15 ps)    +7.5 ps                 +9.1 ps
+hold buffers                        6,261                   5,985
+setup, SS                           +40.4 ps                +38.2 ps
+hold, SS                            +29.7 ps                +26.7 ps
+hold, FF                            +8.4 ps                 +10.1 ps
+``clk`` at the registers            316.0 to 363.6 ps       322.7 to 369.2 ps
+``clk`` at the SRAM clock pins      359.4 to 372.6 ps       353.0 to 369.9 ps
+spread over all ``clk`` sinks       56.6 ps                 47.2 ps
+``ring_clk`` at the registers       264.7 to 278.6 ps       266.0 to 280.8 ps
+==================================  ======================  ======================
+
+The moves delay the registers by 3.7 ps on average (342.9 to 346.6 ps) and
+clock the SRAMs 2.7 to 6.5 ps earlier, so the spread over the partition's
+clock sinks narrows by 9.4 ps. OpenSTA's clock latency report
+at SS, with early and late derates, reads 267.6 to 372.6 ps before the move
+and 273.7 to 369.9 ps after it (105.0 and 96.3 ps of skew).
+
+The drop was estimated with sign-off's solver script of the bank's IR check
+on the tree-stage database, at one thread, with two changes. The cells that
+the tree step adds get their supply connections only at the flow's final
+report, so ``global_connect`` is run first. The instance powers come from
+run bank_route_5. 33,652 cells took the power of the cell of the same name
+and master there, and 2,108 cells (mostly new tree and hold buffers) took
+the mean power of their master. One BUFx4f_ASAP7_75t_SL had no power in
+that list and was left at zero. The total is 53.5 mW against 53.65 mW.
+Run the same way on the signed database of run bank_route_5 with its own
+powers, the script gave sign-off's 4.92 mV on VDD and 4.80 mV on VSS. The
+table lists the worst drop at the virus power.
+
+=========================  ======================  ======================
+drop                       VDD                     VSS
+=========================  ======================  ======================
+worst node (SRAM)          4.67 mV 0.67%           4.80 mV 0.69%
+worst clock cell           2.29 mV 0.33% (b)       1.93 mV 0.28% (e)
+worst moved cell           2.29 mV 0.33% (b)       1.80 mV 0.26% (b)
+worst SRAM clock buffer    1.41 mV 0.20%           1.18 mV 0.17%
+worst clock gate           1.29 mV 0.18%           1.05 mV 0.15%
+=========================  ======================  ======================
+
+Cell (b) is ``clkbuf_1_1__f_clk_regs``, as in section 3, and (e) is
+``clkbuf_leaf_12_clk_regs``, a leaf buffer that is not moved. The worst
+clock cell is within the aim of 0.40% and near the 0.32% of variant C, but
+0.03% over the partition's share of 0.3%. With the top's 1.16% at the bank
+pins the sum is (0.33 + 1.16) x 1.25 = 1.86% against 2%.
+
+The bank was not routed or signed with this flow, so sign-off's IR check,
+timing on extracted parasitics and the combined check of an assembled top
+have not run on it. The drop above is an estimate on a placed database with
+powers taken from another layout. The floorplan check of the placed bank
+passed, and ``signoff run --early`` was not run. The shared clock script is
+also read by the top's tree stage, whose hash therefore changes, although
+the top calls none of the new procedures.

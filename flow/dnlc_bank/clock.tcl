@@ -22,6 +22,17 @@ read_sdc $::env(DNLC_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Upper tree on the M5 pairs
+#
+# Clock cells that drive other clock cells are centred on an M5 pair and
+# fixed there. The limit of 6 um lets a cell whose nearest pair is taken in
+# its row go to the next one.
+report_clock_latency -scenes slow
+clock_buffers_to_straps M5 6
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -scenes slow
+
 # Hold repair may add buffers up to 30% of the instances, above the
 # default of 20%, so that a margin of a few picoseconds over every scan link
 # does not stop it (RSZ-0060)

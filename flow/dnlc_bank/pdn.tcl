@@ -23,6 +23,23 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
+# One more M5 pair over the SRAM clock buffers, which clock_buffer_macros
+# places 2.5 um west of way 1's column (run bank_grid_1)
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set core_west [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set macro_west {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {fakeram7_128x64 fakeram_256x128}} {
+    lappend macro_west [[$inst getBBox] xMin]
+  }
+}
+set column_west   [expr {double([tcl::mathfunc::min {*}$macro_west]) / $dbu}]
+set buffer_width  [expr {double([[[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] getWidth]) / $dbu}]
+set buffer_centre [expr {$column_west - 2.5 - $buffer_width / 2}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+  -offset [expr {$buffer_centre - (0.12 + 0.072) / 2 - $core_west}] -number_of_straps 1
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

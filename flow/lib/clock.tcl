@@ -1,5 +1,5 @@
 # =============================================================================
-# clock.tcl  SRAM clock pins on the register tree
+# clock.tcl  SRAM clock buffers and tree cells over strap pairs
 # =============================================================================
 
 # Each SRAM clock pin gets a buffer of its own beside the macro, placed
@@ -170,4 +170,144 @@ proc clock_lift_buffers {buffers levels} {
     $input connect $net
     puts "clock: [lindex $entry 0] lifted to [$net getName]"
   }
+}
+
+# Power and ground strap pairs of one layer as {centre yMin yMax}, in DBU
+proc clock_strap_pairs {layer} {
+  set block [ord::get_db_block]
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer || [$box getDY] < [$box getDX]} {
+          continue
+        }
+        lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$net getSigType]]
+      }
+    }
+  }
+  set straps [lsort -integer -index 0 $straps]
+  set pairs {}
+  foreach first [lrange $straps 0 end-1] second [lrange $straps 1 end] {
+    lassign $first west_min west_max west_bottom west_top west_type
+    lassign $second east_min east_max east_bottom east_top east_type
+    if {$west_type ne $east_type && $east_min - $west_max <= $west_max - $west_min} {
+      lappend pairs [list [expr {($west_min + $east_max) / 2}] \
+        [expr {max($west_bottom, $east_bottom)}] [expr {min($west_top, $east_top)}]]
+    }
+  }
+  return $pairs
+}
+
+# 1 if a cell on the net drives a clock net in turn
+proc clock_net_feeds_tree {net} {
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    foreach pin [[$sink getInst] getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# After the tree: every clock buffer or inverter that drives another clock
+# cell (roots, upper levels and delay buffers, not the leaves) is centred on
+# the nearest strap pair of the layer that is free in its row and within
+# max_move um, and fixed there. Most of a clock cell's static drop is in the
+# M1 and M2 rails between the cell and the nearest M5 strap (run
+# bank_grid_1), and the tree builder places these cells without regard to
+# the grid.
+proc clock_buffers_to_straps {layer max_move} {
+  set block [ord::get_db_block]
+  set limit [um_to_dbu $max_move]
+  set pairs [clock_strap_pairs $layer]
+
+  # Rows and the fixed cells in them, by row origin
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {LOCKED FIRM COVER}} {
+      set box [$inst getBBox]
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+
+  # Tree cells whose output drives a cell with a clock net on its output
+  set upper {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [$inst findITerm Y]
+    if {$out ne "NULL" && [$out getNet] ne "NULL" && [[$out getNet] getSigType] eq "CLOCK"
+        && [clock_net_feeds_tree [$out getNet]]} {
+      lappend upper $inst
+    }
+  }
+
+  set moved 0
+  set total 0
+  foreach inst $upper {
+    set box [$inst getBBox]
+    set from [$box xMin]
+    set width [$box getDX]
+    set centre [expr {$from + $width / 2}]
+    set bottom [$box yMin]
+    lassign [dict get $rows $bottom] row_min row_max site
+
+    set choices {}
+    foreach pair $pairs {
+      lassign $pair pair_x pair_bottom pair_top
+      if {$pair_bottom <= $bottom && $pair_top >= $bottom + [$box getDY] && abs($pair_x - $centre) <= $limit} {
+        lappend choices [list [expr {abs($pair_x - $centre)}] $pair_x]
+      }
+    }
+    set placed 0
+    foreach choice [lsort -integer -index 0 $choices] {
+      set pair_x [lindex $choice 1]
+      set x [expr {$row_min + round(($pair_x - $width / 2.0 - $row_min) / $site) * $site}]
+      if {$x < $row_min || $x + $width > $row_max} {
+        continue
+      }
+      set free 1
+      if {[dict exists $taken $bottom]} {
+        foreach span [dict get $taken $bottom] {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            set free 0
+            break
+          }
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      $inst setLocation $x [lindex [$inst getLocation] 1]
+      $inst setPlacementStatus FIRM
+      dict lappend taken $bottom [list $x [expr {$x + $width}]]
+      set shift [expr {$x - $from}]
+      puts [format "clock: %s moved %+.3f um to x = %.3f, pair centre %.3f" [$inst getName] \
+        [dbu_to_um $shift] [dbu_to_um [expr {$x + $width / 2.0}]] [dbu_to_um $pair_x]]
+      incr moved
+      set total [expr {$total + abs($shift)}]
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      puts [format "clock: %s stays at x = %.3f, no free pair within %.1f um" [$inst getName] \
+        [dbu_to_um $centre] $max_move]
+    }
+  }
+  puts [format "clock: %d of %d upper tree cells on %s pairs, %.1f um moved in all" \
+    $moved [llength $upper] $layer [dbu_to_um $total]]
 }
