@@ -838,18 +838,25 @@ leaf carries a stub to one buffer input instead of the SRAM pin's 25 fF.
 Run bank_route_2 hung the SRAM pins on leaves 30 to 76 um away, and 5
 register clock pins on those leaves had 168.9 ps of slew at TT.
 
-Three steps follow at the top. The spine SRAMs' buffers move one level up,
-onto the net that drives their leaf's buffer. On the leaf the SRAMs were
-clocked about 120 ps after the registers that write them, which sit behind
-clock gates on shorter branches, and their write pins took 3,114 of the
-top's 7,554 hold buffers (run signoff_1, hold-buffer census). Then every
+Three steps follow at the top. The spine SRAMs' buffers move four levels
+up, to the root of the register tree (``clk_regs``). On the leaf the SRAMs
+were clocked about 120 ps after the registers that write them, which sit
+behind clock gates on shorter branches, and their write pins took 3,114 of
+the top's 7,554 hold buffers (run signoff_1, hold-buffer census). One level
+up they were clocked with their writers at SS but about 100 ps after the
+gated ones at FF, with 2,686 hold buffers at the tree (run top_route_9); at
+the root the tree's repair meets hold with 852 there. Their writes keep over
+500 ps of setup slack. Then every
 register that the tree builder handed to a leaf buffer more than 25 um away
 is served from nearby: the leaf buffer moves to the middle of its registers
 where they lie within 25 um of it, and otherwise the distant registers go
 to a new BUFx4f beside them, driven from the leaf buffer's input, so that
 they keep their depth in the tree. Last, every clock gate whose registers
 are clocked more than 15 ps ahead of the mean of the top's registers gets
-buffers ahead of its clock pin, about 20 ps each at SS. The tree builder
+buffers ahead of its clock pin, about 20 ps each at SS, in up to three
+passes against the mean measured before the first. Aiming at the mean as it
+rises would delay every port budget with it, since those count from the
+mean (run top_route_9, section 4). The tree builder
 had clocked the miss port's queue 114 ps ahead of that mean (run
 top_route_4), which its input paths from ``miss_ready`` paid for. The tree
 builder hands registers to distant leaves where a region of a gated tree
@@ -1093,6 +1100,8 @@ top      M5                               pairs every 1.08 um over both spine SR
 bank     M1 with a copy on M2             rails on every row
 bank     M5 and M6                        straps at a 5.4 um pitch, with the M6
                                           straps as the bank's power pins
+bank     M5                               one pair over the SRAM clock buffers,
+                                          2.5 um west of way 1's column
 =======  ===============================  ==========================================
 
 The bank's current enters the top's grid at the middle of each of its M6
@@ -1126,7 +1135,13 @@ of the M6 tracks over way 1. A VDD and VSS strap pair takes 12 of the 84 M6
 tracks in every 5.4 um (14%), so the straps keep one pitch over the columns
 and over the logic, and 27% + 14% = 41% of the M6 tracks over way 1 are
 taken. Clock cells are kept near straps and off the rows with the most
-switching.
+switching. Most of a bank clock cell's drop lies in the M1 and M2 rails
+between the cell and its nearest M5 strap (54 to 76% in run bank_grid_1),
+so the bank's grid has one more M5 pair over its six SRAM clock buffers,
+and after the tree is built every buffer that drives other clock cells is
+centred on an M5 pair and fixed there. On the tree-stage database this
+estimates the bank's worst clock cell at 0.33% of VDD (0.70% before), which
+a bank run must confirm in sign-off.
 
 11.2 IR drop split
 ------------------
