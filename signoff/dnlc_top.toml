@@ -8,9 +8,13 @@ patience = 6
 
 [files]
 synth = "build/dnlc_top/results/asap7/dnlc_top/base/1_2_yosys.v"
-# The top is signed after its timing ECO stage (variant eco)
-odb   = "build/dnlc_top/results/asap7/dnlc_top/eco/6_final.odb"
-gds   = "build/dnlc_top/results/asap7/dnlc_top/eco/6_final.gds"
+odb   = "build/dnlc_top/results/asap7/dnlc_top/$variant/6_final.odb"
+gds   = "build/dnlc_top/results/asap7/dnlc_top/$variant/6_final.gds"
+
+# The top is signed after its timing ECO stage; -D variant=base judges the
+# routed top without it
+[vars]
+variant = "eco"
 
 # ------------------------------------------------------------------------------
 # Modes
