@@ -33,22 +33,28 @@ and the project's checks across the hierarchy fail on it too
 (`runs/signoff_1.rst`, section 3). Every cause found there has a change
 committed since: the RTL of the miss, response, invalidation and fill ports
 (five changes after the freeze, specification section 13), scan-port
-exceptions, the top's clock steps, and a new bump plan and grid. The grid
-(bumps alternating along rows and columns, runs top_grid_2 and top_route_7)
-re-solves to 1.18% of VDD and 1.14% of VSS against the top's share of 1.3%
-on the load of run signoff_1; its first version re-solved to 1.16% but made
-the spine overflow at global route (run top_route_7) and was thinned. No
-routed top of the current commit exists, so no top or cross-hierarchy
-figure below is of the current design, and each names the run that made
-it. The latest top figures are the flow's estimates of run top_route_8
-(commit cefb6ab, before the fifth RTL change): no overflow at the global
-route and -41.2 ps of setup after it, mostly the miss port's output and
-the hash inputs of the invalidation and lookup ports. The setup misses at
-the invalidation skid's clock gates in runs top_route_7 and 8 led to the
-fifth RTL change. The top of the current commit (run top_route_9) reached
-the end of its tree step, with -26.5 ps of setup and -37.4 ps of hold at
-the spine SRAMs' write inputs left by the flow's repair, and was stopped
-there.
+exceptions, the top's clock steps, and a new bump plan and grid (re-solved
+to 1.18% of VDD and 1.14% of VSS against the top's share of 1.3%, runs
+top_grid_2 and top_route_7). No top of the current RTL has been judged, so
+no top or cross-hierarchy figure below is of the current design, and each
+names the run that made it.
+
+The top of the current RTL (run top_route_9, stages of commit 13fe130) got
+through its global route without overflow, with the flow's estimate at
+-24.6 ps of setup (43 endpoints, the invalidation hash copies behind
+`inv_data`) and hold met, and its detailed route was still clearing its
+last markers in the channel between the bank rows when this state was
+committed (`runs/top_route_9.rst`). Since then the flow has changed for the
+next top and bank runs, neither of which has run yet: the top's SRAM clocks
+move to the root of the register tree and the clock-gate balance takes up
+to three passes (tree trials on top_route_9's placement: hold met at the
+tree, hold buffers 5,328 to 3,580, setup -26.5 to -24.3 ps), and the bank
+gets an M5 pair over its SRAM clock buffers with its upper clock tree
+centred on M5 pairs (run bank_grid_1: worst bank clock cell estimated at
+0.33% of VDD, 0.70% before, for the combined limit of 2%). The top now has
+a scripted ECO stage (`make eco-top`, variant `eco`, which sign-off, the
+views and the own checks read) and `make ir-maps` draws the combined IR
+maps; neither has run on a routed top of the current RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -81,23 +87,27 @@ there.
 
 ## Open items
 
-- No routed top of the current commit exists, so every top and
+- No routed top of the current RTL has been judged, so every top and
   cross-hierarchy figure above is that of run signoff_1 or a flow estimate.
   The list of misses with their figures is `signoff/pending`.
-- Top setup in the flow's estimate of run top_route_8 (-41.2 ps after
-  the global route, TNS -2.4 ns): the miss port's output from the queue's
-  read pointer (design review row C3), the invalidation hash copies behind
-  `inv_data` (185 endpoints, -41.9 ps after the tree), the lookup port's
-  bank hash behind `lkp_data`, the port valids into the steering order, and
-  `fill_credit`. The invalidation skid's gate enables (-18.2 ps) are removed
-  by the fifth change after the freeze.
+- Top setup in the flow's estimate of run top_route_9 (-24.6 ps after the
+  global route, TNS -535 ps): the invalidation hash copies behind
+  `inv_data` (85 of the failing paths, their gated clock 27 ps ahead of the
+  mean of the top's registers, which the port budget counts from) and the
+  lookup port's bank hash behind `lkp_data`. The gate balance's further
+  passes take the first class on at the next tree.
+- The detailed route of run top_route_9 went down from 33,359 markers to
+  23 in nine passes and then stalled in the channel between the bank rows
+  (x about 145 um, y about 152 um) and at `u_bank1`'s corner; the flow's
+  route had not ended when this state was committed.
 - Top static IR: the flow's grid re-solves to 1.18% and 1.14% (share
   1.3%); sign-off on a layout built with it has not run.
-- Combined drop at clock cells: the bank's SRAM clock buffers stand in the
-  gap between its SRAM columns at 0.70% of the bank's own drop, against a
-  clock share of 0.3%, so with the top's 1.16% at the bank pins the sum is
-  about 2.3% at 1.25 times the virus power, against 2%. It needs a bank
-  grid or buffer placement change and a bank run.
+- Combined drop at clock cells: the signed bank's SRAM clock buffers read
+  0.70% of the bank's own drop, against a clock share of 0.3%, so with the
+  top's 1.16% at the bank pins the sum is about 2.3% at 1.25 times the
+  virus power, against 2%. The bank's flow now carries the fix of run
+  bank_grid_1 (0.33% estimated on its tree stage, about 1.86% combined);
+  a bank run and a top run with it are needed before sign-off can say.
 - The interface specification gives the invalidation no response (section
   4.3), where the plan answers it with status invalidated; its tag field is
   listed as an unread input in the top's sign-off configuration.
@@ -111,8 +121,8 @@ there.
 - The SRAM powers that sign-off adds are those of an access in every cycle
   (108 mW for the block), while the virus reaches 0.31 to 1.0 accesses a
   cycle per array: the IR load is overstated there, on the safe side.
-- The top has no ECO stage yet; the bank's (`make eco-bank`) was used once
-  (run bank_eco_1).
+- The top's ECO stage (`make eco-top`) is written on the bank's, whose
+  repair and re-route steps it shares, but has not run on a routed top.
 - The tree builder balances the top's register tree against its tree of
   clock gates and bank pins with `BUFx24_ASAP7_75t_L` delay buffers (132 on
   `clk` in run top_route_8, up to ten in series to the miss table's
@@ -120,11 +130,13 @@ there.
   the top's worst clock cell in the re-solved drop of run top_route_7. The
   flow's own steps then delay the bank pins to the raised mean again. The top's mean register arrival moved
   from 632 to 696 and 661 ps between runs top_route_6, 7 and 8.
-- Hold buffers rose to 6,726 at the top's tree (run top_route_8) and 6,261
-  at the bank's (run bank_route_5), not yet read by class. In run
-  top_route_9 the tree's hold repair stopped at -37.4 ps at the fill
-  queue SRAM's write inputs (RSZ-0064), where run top_route_8 met every
-  hold check.
+- Hold buffers at the top's tree by class (run top_route_9, section 4):
+  5,328 with the SRAM clocks a level up (2,686 at the spine SRAMs' write
+  inputs, 1,794 from input ports, 544 between top registers, 304 on scan
+  links), 3,580 with the SRAM clocks at the register tree's root. The input
+  port class, whose minimum input delay of 0 counts from the mean clock
+  arrival, is now the largest. The bank's tree took 6,261 (run
+  bank_route_5) and 5,985 on the tree stage of run bank_grid_1.
 
 ## Repository
 
@@ -151,7 +163,7 @@ through global placement with the setup and floorplan checks, `signoff run
 --early` on the placed bank and on the synthesized top, the four-state reset
 check (`make xcheck`), and the self-tests of the project's own checks, each
 of which must reject its planted faults. It takes about 13 minutes on 15
-cores. The goals are judged only in full runs, since the die area needs a
+cores (17 minutes beside a detailed route). The goals are judged only in full runs, since the die area needs a
 layout.
 
 `make signoff` rebuilds both levels from the RTL to GDS (bank, its views one
@@ -159,21 +171,27 @@ corner a session, then the top), runs `signoff` in full on each level,
 builds the hand-off views with their manifest (`make views`), and then the
 project's own checks: the scan shift simulation through every chain
 of both levels, flat timing and clock skew across the hierarchy, the
-combined IR drop of both levels at 1.25 times the virus power, and the
-outline, utilization, SLVT share and channel checks on the final databases.
+combined IR drop of both levels at 1.25 times the virus power with its maps
+(`make ir-maps`, `doc/images/dnlc_top_ir_vdd.png` and `_vss.png`, and the
+worst instances in `build/signoff/ir_worst.txt`), and the outline,
+utilization, SLVT share and channel checks on the final databases.
 It prints a line for each step and fails if any step fails. The flow's
 results depend on its thread count: the recorded run used `make signoff
 NUM_CORES=12 SIGNOFF_JOBS=12`.
 
 Other targets: `make bench`, `make mutants`, `make model` (Murphi, outside
 CI), and the stage targets of `flow/flow.mk` (`synth-bank` to `finish-bank`,
-`eco-bank`, `abstract-bank`, `synth-top` to `finish-top`). The bank's ECO
-stage writes the variant `eco`; the chain signs the base run unless
-`BANK_ABSTRACT_VARIANT=eco` is given, and then the `[files]` of
-`signoff/dnlc_bank.toml` must name the variant too.
+`eco-bank`, `abstract-bank`, `synth-top` to `finish-top`, `eco-top`). Both
+ECO stages write the variant `eco`. The chain signs the bank's base run
+unless `BANK_ABSTRACT_VARIANT=eco` is given, and then the `[files]` of
+`signoff/dnlc_bank.toml` must name the variant too. The top is signed from
+its ECO variant (`TOP_VARIANT=eco`, the sign-off variable `variant`), and
+`TOP_VARIANT=base` signs the routed top without it.
 
 ## Tools
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD
 and OpenSTA with OpenROAD-flow-scripts and the ASAP7 platform, Yosys with
-`read_slang`, Verilator, Icarus Verilog and rumur (Murphi) for `make model`.
+`read_slang`, Verilator, Icarus Verilog, Python 3 with numpy and ImageMagick
+(the IR maps, installed by `.ci/run` when missing), and rumur (Murphi) for
+`make model`. Only `signoff`'s SIGNOFF PASS is a sign-off.
