@@ -33,7 +33,7 @@ top_route_6       dnlc_top   grt     -12.4       -101.0     7.1     0         ..
 bank_route_5      dnlc_bank  final   23.9        0          3.9     0         0      16,894 die        e92937e
 top_route_7       dnlc_top   cts     -30.7       -15,218    8.0     231 (4)   ..     94,917 die        7690f08
 top_route_8       dnlc_top   grt     -41.2       -2,361     8.0     0         ..     94,917 die        cefb6ab
-top_route_9       dnlc_top   cts     -26.5       -13,127    -37.4   ..        ..     94,917 die        237069a
+top_route_9       dnlc_top   grt     -24.6       -535       6.5     0         (5)    94,917 die        237069a, 13fe130
 bank_grid_1       dnlc_bank  grid    ..          ..         ..      0         ..     16,894 die        see its record
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
@@ -57,7 +57,8 @@ bank_route_5 is signed (SIGNOFF PASS); its figures are sign-off's. For
 top_route_7 the WNS, TNS and hold are the flow's estimates after the repair
 that follows the tree, and (4) marks the overflow of its global route after
 15 extra passes, at which it was stopped. For top_route_8 they are the
-global route stage's final report, and for top_route_9 those after the
-repair that follows the tree. bank_grid_1 re-solved the grid of
+global route stage's final report, and for top_route_9 those of the global
+route's repair and its final report; (5) marks its detailed route, stopped
+at 23 markers after nine passes. bank_grid_1 re-solved the grid of
 bank_route_5's sign-off database, and its overflow is that of a global
 route of the bank's tree stage with the chosen grid.

@@ -112,3 +112,26 @@ late after the tree (up to +48 ps, ``u_fill_queue/u_head_gate``) are not
 touched by either. The input-port class (``lkp_data`` and ``fill_data``,
 whose minimum input delay of 0 counts from the mean arrival) is now the
 largest.
+
+5 Detailed route, stopped
+=========================
+
+The detailed route (13 threads) went down as listed below and then stalled.
+Its tenth pass, over the stubborn tiles, had run 30 minutes to 60% with 23
+markers and 34 GB in use when the route was stopped, 4 h 15 min after it
+started, to free the memory for the bank run of the new grid (run
+bank_route_6). It had not written a database.
+
+========  =======  =======  =======  =======  =======  =======  =======  =======
+pass      1        2        3        4        5        6        7        8, 9
+========  =======  =======  =======  =======  =======  =======  =======  =======
+markers   33,359   6,781    5,783    511      59       45       30       23
+========  =======  =======  =======  =======  =======  =======  =======  =======
+
+In the report written after the sixth pass, 20 of its 45 markers lie within 5 um of
+(145, 152) um, in the spine where the channel between the bank rows meets
+it, among the miss table entries' clock nets and key wires, and 6 at
+``u_bank1``'s corner by the channel (184, 165) um, with the scan and clock
+wires that cross there: metal spacing, shorts and end-of-line rules on M2
+to M5 and one on M7. The top laid out next has the tree changes of section
+4 and the bank of run bank_route_6, so this layout is not taken further.
