@@ -42,9 +42,9 @@ names the run that made it.
 The top of the current RTL (run top_route_9, stages of commit 13fe130) got
 through its global route without overflow, with the flow's estimate at
 -24.6 ps of setup (43 endpoints, the invalidation hash copies behind
-`inv_data`) and hold met, and its detailed route was still clearing its
-last markers in the channel between the bank rows when this state was
-committed (`runs/top_route_9.rst`). Since then the flow has changed for the
+`inv_data`) and hold met. Its detailed route stalled at 23 markers in the
+channel between the bank rows and was stopped after nine passes, to free
+the machine for the bank of the new grid (`runs/top_route_9.rst`). Since then the flow has changed for the
 next top and bank runs, neither of which has run yet: the top's SRAM clocks
 move to the root of the register tree and the clock-gate balance takes up
 to three passes (tree trials on top_route_9's placement: hold met at the
@@ -98,8 +98,8 @@ maps; neither has run on a routed top of the current RTL.
   passes take the first class on at the next tree.
 - The detailed route of run top_route_9 went down from 33,359 markers to
   23 in nine passes and then stalled in the channel between the bank rows
-  (x about 145 um, y about 152 um) and at `u_bank1`'s corner; the flow's
-  route had not ended when this state was committed.
+  (x about 145 um, y about 152 um) and at `u_bank1`'s corner, and was
+  stopped in its tenth pass without a database.
 - Top static IR: the flow's grid re-solves to 1.18% and 1.14% (share
   1.3%); sign-off on a layout built with it has not run.
 - Combined drop at clock cells: the signed bank's SRAM clock buffers read
