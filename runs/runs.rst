@@ -35,6 +35,7 @@ top_route_7       dnlc_top   cts     -30.7       -15,218    8.0     231 (4)   ..
 top_route_8       dnlc_top   grt     -41.2       -2,361     8.0     0         ..     94,917 die        cefb6ab
 top_route_9       dnlc_top   grt     -24.6       -535       6.5     0         (5)    94,917 die        237069a, 13fe130
 bank_grid_1       dnlc_bank  grid    ..          ..         ..      0         ..     16,894 die        see its record
+bank_route_6      dnlc_bank  final   30.6        0          1.2     0         0      16,894 die        8e2beb0
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
 For top_route_2 the WNS and hold are the flow's estimates after the repair
@@ -61,4 +62,5 @@ global route stage's final report, and for top_route_9 those of the global
 route's repair and its final report; (5) marks its detailed route, stopped
 at 23 markers after nine passes. bank_grid_1 re-solved the grid of
 bank_route_5's sign-off database, and its overflow is that of a global
-route of the bank's tree stage with the chosen grid.
+route of the bank's tree stage with the chosen grid. bank_route_6 is judged by
+sign-off (SIGNOFF FAIL, electrical only: 0.5 ps of data slew on four pins).
