@@ -37,8 +37,7 @@ hold, SS                        +19.0 ps               +23.7 ps
 clock skew; slew at TT          45.5 ps; 30.4 ps       48.9 ps; 41.7 ps
 port skew at SS                 25.3 ps                31.7 ps
 IR drop at the virus power      0.70% (4.92 mV)        0.69% (4.80 mV, VSS)
-worst clock cell, VDD           4.92 mV (0.70%),       2.25 mV (0.32%),
-                                ``sram_clock_buffer_1``  ``clkbuf_leaf_12_clk_regs``
+worst clock cell, VDD           4.92 mV (0.70%)        2.25 mV (0.32%)
 worst clock cell, VSS           ..                     1.95 mV (0.28%)
 power on the virus window       53.65 mW               53.77 mW
 cell area; utilization          5,829 um2; 61.7%       5,917 um2; 62.3%
@@ -47,8 +46,9 @@ routing markers; DRC            0; passed              0; passed
 verdict                         SIGNOFF PASS (28)      SIGNOFF FAIL (27)
 ==============================  =====================  =====================
 
-The worst VDD node is now an SRAM of way 0 (4.67 mV) and the worst clock
-cell a leaf buffer of the register tree, which the move leaves alone. The
+The worst clock cell was ``sram_clock_buffer_1`` in run bank_route_5 and is
+now ``clkbuf_leaf_12_clk_regs``, a leaf buffer of the register tree, which
+the move leaves alone. The worst VDD node is an SRAM of way 0 (4.67 mV). The
 SRAM clock buffers and the level-one buffer (2.12 mV) are below it. With
 the top's 1.16% at the bank pins the sum at the worst clock cell would be
 (0.32 + 1.16) x 1.25 = 1.85% against 2%, which the combined check on an
