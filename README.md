@@ -27,7 +27,10 @@ The design is not signed off. The bank partition is: run bank_route_5 (the
 bank laid out again from its clock tree at commit e92937e, with its SRAM
 clock buffers a tree level up, `runs/bank_route_5.rst`) gives SIGNOFF PASS
 at `dnlc_bank` with 28 checks passed, setup +23.9 ps at SS and hold +3.9 ps
-at FF. The top is not. Its last routed database with a `signoff` verdict is
+at FF. The bank of the current flow (run bank_route_6, commit 8e2beb0, its
+clock cells on M5 pairs) reads SIGNOFF FAIL on 0.5 ps of data slew at four
+pins, with 27 checks passed and its worst clock cell at 0.32% of the supply
+(0.70% before). The top is not signed off. Its last routed database with a `signoff` verdict is
 that of run signoff_1 (commit 0bfcdff): SIGNOFF FAIL with 20 checks passed,
 and the project's checks across the hierarchy fail on it too
 (`runs/signoff_1.rst`, section 3). Every cause found there has a change
@@ -45,13 +48,12 @@ through its global route without overflow, with the flow's estimate at
 `inv_data`) and hold met. Its detailed route stalled at 23 markers in the
 channel between the bank rows and was stopped after nine passes, to free
 the machine for the bank of the new grid (`runs/top_route_9.rst`). Since then the flow has changed for the
-next top and bank runs, neither of which has run yet: the top's SRAM clocks
+next top run, which has not run yet, and for the bank: the top's SRAM clocks
 move to the root of the register tree and the clock-gate balance takes up
 to three passes (tree trials on top_route_9's placement: hold met at the
 tree, hold buffers 5,328 to 3,580, setup -26.5 to -24.3 ps), and the bank
 gets an M5 pair over its SRAM clock buffers with its upper clock tree
-centred on M5 pairs (run bank_grid_1: worst bank clock cell estimated at
-0.33% of VDD, 0.70% before, for the combined limit of 2%). The top now has
+centred on M5 pairs (runs bank_grid_1 and bank_route_6). The top now has
 a scripted ECO stage (`make eco-top`, variant `eco`, which sign-off, the
 views and the own checks read) and `make ir-maps` draws the combined IR
 maps; neither has run on a routed top of the current RTL.
@@ -65,10 +67,10 @@ maps; neither has run on a routed top of the current RTL.
 | RTL coverage, lines and branches | at least 90% | 100% and 100% | bank_route_5, mutants_2 |
 | partition outline and utilization | 1.4:1 at 56% | core 108.00 x 151.20 um (1.400), 56% placed, 61.7% final | bank_route_5 (`make own-checks-bank`) |
 | partition die area | at most 17,000 um2 | 16,894 um2 | bank_route_5 |
-| bank setup and hold, both modes, SS and FF | no violation | setup +23.9 ps (SS), hold +3.9 ps (FF) | bank_route_5 |
+| bank setup and hold, both modes, SS and FF | no violation | setup +23.9 ps (SS), hold +3.9 ps (FF); +30.6 ps and +1.2 ps with the current flow | bank_route_5; bank_route_6 |
 | bank clock skew and slew (TT) | 80 ps; 60 ps | 45.5 ps; 30.4 ps (`signoff`); 117.5 ps over registers and SRAM pins at SS in the project's flat check of signoff_1, before the SRAM clocks moved up | bank_route_5; signoff_1 |
 | bank routing, DRC, LVS | clean | no marker, DRC and LVS passed | bank_route_5 |
-| bank IR drop at the virus power | 1.1% (its share) | 0.70%, at an SRAM clock buffer (clock share 0.3%) | bank_route_5 |
+| bank IR drop at the virus power | 1.1% (its share) | 0.70%, at an SRAM clock buffer (clock share 0.3%); 0.69% at an SRAM, worst clock cell 0.32% (VDD) and 0.28% (VSS) with the current flow | bank_route_5; bank_route_6 |
 | bank power on the virus window at TT | .. | 53.65 mW | bank_route_5 |
 | top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | signoff_1 |
 | top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | signoff_1 (`make own-checks-top`) |
@@ -77,7 +79,7 @@ maps; neither has run on a routed top of the current RTL.
 | clock skew across the hierarchy | 100 ps | 211.1 ps at SS | signoff_1 (`make clock-skew`) |
 | top clock slew (TT) | 60 ps | 118.5 ps (47 pins); 29.8 ps at SS in the flow's estimate of the new tree steps on signoff_1's placement | signoff_1; top_route_4 record |
 | top static IR at the virus power | 1.3% (its share) | 6.85% VDD, 6.02% VSS; 1.18% VDD and 1.14% VSS with the flow's grid re-solved on the same load | signoff_1; top_route_7 |
-| combined IR at 1.25 times the virus power | 3% a rail, 2% at clock cells | 8.4%; 8.1% (signoff_1); about 2.3% at the bank's SRAM clock buffers from the re-solved top (1.16% at the bank pins) and the bank (0.70%), not measured | signoff_1 (`make ir-combined`); bank_route_5, top_route_7 |
+| combined IR at 1.25 times the virus power | 3% a rail, 2% at clock cells | 8.4%; 8.1% (signoff_1); about 1.85% at the bank's worst clock cell from the re-solved top (1.16% at the bank pins) and the bank of the current flow (0.32%), not measured on an assembled top | signoff_1 (`make ir-combined`); bank_route_6, top_route_7 |
 | top routing, DRC, LVS | clean | no marker, DRC and LVS passed | signoff_1 |
 | SLVT share of instances | at most 25% | bank 15.0% of 36,900; top's own 2.3% of 56,116 | bank_route_5 (`make own-checks-bank`), signoff_1 (`own-checks-top`) |
 | scan chains | at most 400 flops, one clock each | bank 24 of at most 353; top 32 of at most 359 | signoff_1 |
@@ -105,9 +107,12 @@ maps; neither has run on a routed top of the current RTL.
 - Combined drop at clock cells: the signed bank's SRAM clock buffers read
   0.70% of the bank's own drop, against a clock share of 0.3%, so with the
   top's 1.16% at the bank pins the sum is about 2.3% at 1.25 times the
-  virus power, against 2%. The bank's flow now carries the fix of run
-  bank_grid_1 (0.33% estimated on its tree stage, about 1.86% combined);
-  a bank run and a top run with it are needed before sign-off can say.
+  virus power, against 2%. The bank of the current flow reads 0.32% in
+  sign-off (run bank_route_6), about 1.85% combined; a top built with it
+  must show the combined figure.
+- The bank of the current flow misses only sign-off's data slew limit, by
+  0.5 ps at four pins of its queue (run bank_route_6); its ECO stage
+  repairs timing only, and its scan shift simulation has not run.
 - The interface specification gives the invalidation no response (section
   4.3), where the plan answers it with status invalidated; its tag field is
   listed as an unread input in the top's sign-off configuration.
