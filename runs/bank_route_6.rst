@@ -63,8 +63,9 @@ against 320 ps. The flow's repairs aim at the platform's limits with their
 own margins and did not see it on the flow's extraction. It is the last
 miss of this bank, and the bank's ECO stage repairs timing only, so the
 next step is a slew repair there (the ECO stage with ``repair_design`` on
-the routed database, or the drivers' size), then sign-off again. Not run in
-this session: the scan shift simulation on this bank's final netlist, and
-the abstract's use by a top. The own outline, utilization and SLVT checks
-passed (``make own-checks-bank``). ``runs/signoff.csv`` holds this run's
+the routed database, or the drivers' size), then sign-off again. On the same
+database ``make scan-sim-bank`` shifted every chain (24 chains, 8,405
+flops, 6,035 shift cycles, no failure) and ``make own-checks-bank`` passed
+the outline (1.400), utilization (62.3% final) and SLVT share. No top has
+been built with this bank's views yet. ``runs/signoff.csv`` holds this run's
 figures, since the flow of the current commit builds this bank.
