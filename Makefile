@@ -80,10 +80,11 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-bank signoff-top
 
 signoff-bank: abstract-bank
-	$(SIGNOFF) run signoff/dnlc_bank.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/dnlc_bank.toml -D variant=$(BANK_ABSTRACT_VARIANT) -j $(SIGNOFF_JOBS)
 
 signoff-top: $(if $(filter eco,$(TOP_VARIANT)),eco,finish)-top signoff-bank
-	$(SIGNOFF) run signoff/dnlc_top.toml -D variant=$(TOP_VARIANT) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/dnlc_top.toml -D variant=$(TOP_VARIANT) \
+	  -D bank_variant=$(BANK_ABSTRACT_VARIANT) -j $(SIGNOFF_JOBS)
 
 # Every level and every own check, each run to its end, so that one
 # failure hides no other. The summary lists each step's result.

@@ -10,10 +10,12 @@ BANK_SDC  ?= constraints/dnlc_bank_func.sdc
 TOP_SDC   ?= constraints/dnlc_top_func.sdc
 
 # The abstract of the bank is taken from this stage and variant of its run.
-# The variant eco is the bank after the ECO stage below; the bank of run
-# bank_route_4 meets timing without it, so the base run is signed.
+# The variant eco is the bank after the ECO stage below. The bank of run
+# bank_route_6 left four pins 0.5 ps past the data slew limit in sign-off,
+# which only a repair on the routed bank mends, so the eco variant is the
+# signed one and the top reads its views.
 BANK_ABSTRACT_SOURCE  ?= 6_final
-BANK_ABSTRACT_VARIANT ?= base
+BANK_ABSTRACT_VARIANT ?= eco
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin. The platform
 # assigns DONT_USE_CELLS with '=', so the addition must come from the command
@@ -151,7 +153,7 @@ $(eval $(call stage,bank,finish,Finishing,$(bank_STAMPS)/route.done,,$(TOOL_ROAD
 # repairs aim 10 ps past both limits, since new wires are only estimated
 # until the final extraction, and flat timing across the hierarchy reads
 # hold inside a bank 4 to 6 ps worse than the bank alone.
-bank_ECO = FLOW_VARIANT=eco DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10
+bank_ECO = FLOW_VARIANT=eco DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5
 $(eval $(call stage,bank,eco,ECO,$(bank_STAMPS)/finish.done,\
   flow/lib/eco.tcl flow/lib/eco_stage.tcl $(bank_DIR)/eco.tcl $(bank_SDC_ALL),$(TOOL_ROAD),\
   $(bank_ECO) run RUN_SCRIPT=$(bank_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco DNLC_ECO_BASE=$(bank_VIEWS),\
@@ -162,6 +164,7 @@ stage_of_base_4_cts   = cts
 stage_of_base_5_route = route
 stage_of_base_6_final = finish
 stage_of_eco_6_final  = eco
+bank_FINAL_STAGE      = $(bank_STAMPS)/$(stage_of_$(BANK_ABSTRACT_VARIANT)_6_final).done
 
 # The views are written one corner a session: with several corners loaded,
 # the fast view gets the slow clock-to-output, which hides hold at the top.
@@ -229,7 +232,7 @@ $(eval $(call stage,top,finish,Finishing,$(top_STAMPS)/route.done,\
 # routed top without it.
 TOP_VARIANT ?= eco
 top_FINAL   = $(top_WORK)/results/asap7/dnlc_top/$(TOP_VARIANT)
-top_ECO = FLOW_VARIANT=eco DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10
+top_ECO = FLOW_VARIANT=eco DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5
 $(eval $(call stage,top,eco,ECO,$(top_STAMPS)/finish.done,\
   flow/lib/eco.tcl flow/lib/eco_stage.tcl $(top_DIR)/eco.tcl $(top_SDC_ALL) $(bank_FINAL)/6_final.gds,$(TOOL_ROAD),\
   $(top_ECO) run RUN_SCRIPT=$(top_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco DNLC_ECO_BASE=$(top_VIEWS),\

@@ -5,7 +5,7 @@
 BUILD     ?= build
 FLOW_HOME ?= /opt/orfs/flow
 
-BANK_FINAL_ODB   ?= $(BUILD)/dnlc_bank/results/asap7/dnlc_bank/base/6_final.odb
+BANK_FINAL_ODB   ?= $(BUILD)/dnlc_bank/results/asap7/dnlc_bank/$(or $(BANK_ABSTRACT_VARIANT),eco)/6_final.odb
 TOP_FINAL_ODB    ?= $(BUILD)/dnlc_top/results/asap7/dnlc_top/$(or $(TOP_VARIANT),base)/6_final.odb
 BANK_SIGNOFF_DIR ?= $(BUILD)/signoff/dnlc_bank
 TOP_SIGNOFF_DIR  ?= $(BUILD)/signoff/dnlc_top

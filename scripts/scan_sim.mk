@@ -24,7 +24,7 @@ SCAN_SIM = tclsh scripts/scan_sim.tcl -work $(SCAN_SIM_WORK)/$(1) -cells $(SCAN_
 # not written it yet. The chain tables come from the stitch step.
 SCAN_BANK_VIEWS          ?= $(BUILD)/dnlc_bank/results/asap7/dnlc_bank/base
 SCAN_BANK_SIGNOFF_NETLIST = $(BUILD)/signoff/dnlc_bank/layout/final.v
-SCAN_BANK_FLOW_NETLIST   ?= $(SCAN_BANK_VIEWS)/6_final.v
+SCAN_BANK_FLOW_NETLIST   ?= $(BUILD)/dnlc_bank/results/asap7/dnlc_bank/$(or $(BANK_ABSTRACT_VARIANT),eco)/6_final.v
 SCAN_BANK_NETLIST        ?= $(firstword $(wildcard $(SCAN_BANK_SIGNOFF_NETLIST) $(SCAN_BANK_FLOW_NETLIST)) \
                               $(SCAN_BANK_SIGNOFF_NETLIST))
 SCAN_BANK_TABLE          ?= $(SCAN_BANK_VIEWS)/scan_chains.tsv

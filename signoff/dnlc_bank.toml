@@ -8,8 +8,13 @@ patience = 4
 
 [files]
 synth = "build/dnlc_bank/results/asap7/dnlc_bank/base/1_2_yosys.v"
-odb   = "build/dnlc_bank/results/asap7/dnlc_bank/base/6_final.odb"
-gds   = "build/dnlc_bank/results/asap7/dnlc_bank/base/6_final.gds"
+odb   = "build/dnlc_bank/results/asap7/dnlc_bank/$variant/6_final.odb"
+gds   = "build/dnlc_bank/results/asap7/dnlc_bank/$variant/6_final.gds"
+
+# The bank is signed after its timing ECO stage; -D variant=base judges the
+# routed bank without it
+[vars]
+variant = "eco"
 
 # ------------------------------------------------------------------------------
 # Modes

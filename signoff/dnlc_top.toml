@@ -15,6 +15,8 @@ gds   = "build/dnlc_top/results/asap7/dnlc_top/$variant/6_final.gds"
 # routed top without it
 [vars]
 variant = "eco"
+# The bank's views are those of its signed variant, after its ECO stage
+bank_variant = "eco"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -34,8 +36,8 @@ sdc  = ["constraints/dnlc_top_shift.sdc"]
 
 [[macro]]
 name = "dnlc_bank"
-lef  = "build/dnlc_bank/results/asap7/dnlc_bank/base/dnlc_bank.lef"
-gds  = "build/dnlc_bank/results/asap7/dnlc_bank/base/6_final.gds"
+lef  = "build/dnlc_bank/results/asap7/dnlc_bank/$bank_variant/dnlc_bank.lef"
+gds  = "build/dnlc_bank/results/asap7/dnlc_bank/$bank_variant/6_final.gds"
 model = [
   "rtl/dnlc_clock_gate.sv",
   "rtl/dnlc_sync_bit.sv",
@@ -52,7 +54,7 @@ model = [
   "rtl/dnlc_bank_out.sv",
   "rtl/dnlc_bank.sv",
 ]
-lib  = { slow = "build/dnlc_bank/results/asap7/dnlc_bank/base/dnlc_bank_slow.lib", fast = "build/dnlc_bank/results/asap7/dnlc_bank/base/dnlc_bank_fast.lib", typical = "build/dnlc_bank/results/asap7/dnlc_bank/base/dnlc_bank_typical.lib" }
+lib  = { slow = "build/dnlc_bank/results/asap7/dnlc_bank/$bank_variant/dnlc_bank_slow.lib", fast = "build/dnlc_bank/results/asap7/dnlc_bank/$bank_variant/dnlc_bank_fast.lib", typical = "build/dnlc_bank/results/asap7/dnlc_bank/$bank_variant/dnlc_bank_typical.lib" }
 
 [[macro]]
 name  = "fakeram7_128x64"

@@ -115,3 +115,71 @@ proc eco_detailed_route {block attempts args} {
   }
   error "eco: detailed route stopped with DRT-1231 in $attempts attempts"
 }
+
+# Size of an ASAP7 cell from its name: x1p5 is 1.5, xp33 is 0.33
+proc eco_cell_size {name} {
+  if {![regexp {x(p?[0-9]+(p[0-9]+)?)f?_ASAP7} $name -> size]} {
+    return -1
+  }
+  if {[string index $size 0] eq "p"} {
+    set size 0$size
+  }
+  return [string map {p .} $size]
+}
+
+# The driver of every net whose slowest input pin has a slew above the aim
+# (the limit less margin percent) takes the next larger cell of its family
+# and threshold voltage that is not a dont_use cell. Returns the resized
+# instances. The slews are those of the loaded parasitics, so that a routed
+# level is judged on its extraction rather than on the resizer's estimate.
+proc eco_upsize_slew_drivers {limit margin} {
+  set aim [expr {$limit * (1.0 - $margin / 100.0)}]
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $aim} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [get_property $driver full_name]
+      set inst [string range $inst 0 [string last / $inst]-1]
+      set worst [expr {[dict exists $drivers $inst] ? [dict get $drivers $inst] : 0}]
+      dict set drivers $inst [expr {max($worst, $slew)}]
+    }
+  }
+  set resized {}
+  dict for {name slew} $drivers {
+    set inst [get_cells $name]
+    set cell [get_property $inst ref_name]
+    set size [eco_cell_size $cell]
+    if {![regexp {^(.*)x(p?[0-9]+(p[0-9]+)?)(f?)_ASAP7_75t_(\w+)$} $cell -> family - - - vt]} {
+      puts "eco: slew driver $name ($cell) has no family to size in"
+      continue
+    }
+    set best ""
+    set best_size 0
+    foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+      set candidate [get_property $lib_cell name]
+      set candidate_size [eco_cell_size $candidate]
+      if {$candidate_size <= $size || [get_property $lib_cell dont_use]} {
+        continue
+      }
+      if {$best eq "" || $candidate_size < $best_size} {
+        set best $candidate
+        set best_size $candidate_size
+      }
+    }
+    if {$best eq ""} {
+      puts "eco: slew driver $name ($cell, [format %.1f $slew] ps) has no larger cell"
+      continue
+    }
+    replace_cell $inst $best
+    puts "eco: slew driver $name $cell -> $best ([format %.1f $slew] ps at its loads)"
+    lappend resized $name
+  }
+  return $resized
+}

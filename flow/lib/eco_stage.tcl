@@ -6,7 +6,8 @@
 # SDC and the SPEF of its finishing stage. Only new and resized cells move,
 # and only the nets that the repair edited or whose pins moved are routed
 # again. DNLC_ECO_SETUP_MARGIN and DNLC_ECO_HOLD_MARGIN set the repairs'
-# aims in ps.
+# aims in ps, and DNLC_ECO_SLEW_MARGIN that of the slew repair in percent
+# of the Liberty limit.
 
 set block [ord::get_db_block]
 
@@ -16,6 +17,7 @@ report_worst_slack -min
 report_tns
 puts "eco: setup endpoints failing [sta::endpoint_violation_count max]"
 puts "eco: hold endpoints failing [sta::endpoint_violation_count min]"
+report_check_types -max_slew -max_capacitance -violators
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -31,6 +33,18 @@ remove_fillers
 set cells_before [eco_cells $block]
 set terms_before [eco_terms $block]
 global_route -start_incremental
+
+# Slew first, so that the timing repairs see the new drivers. Sign-off
+# judges the slew on its own extraction, which read up to 0.5 ps past the
+# limit where the flow's repairs, 20% inside it on estimated wires, saw none
+# (run bank_route_6). repair_design on the routed level repairs on its own
+# estimate and left those pins as they were, so the drivers of the nets
+# whose extracted slew lies within the margin of the Liberty limit are
+# sized up one step.
+set slew_limit [sta::max_slew_check_limit]
+set slew_resized [eco_upsize_slew_drivers $slew_limit $::env(DNLC_ECO_SLEW_MARGIN)]
+puts "eco: [llength $slew_resized] slew drivers sized up, aim [expr {100 - $::env(DNLC_ECO_SLEW_MARGIN)}]% of $slew_limit ps"
+report_check_types -max_slew -max_capacitance -violators
 
 repair_timing -setup -setup_margin $::env(DNLC_ECO_SETUP_MARGIN) -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(DNLC_ECO_HOLD_MARGIN) -verbose
