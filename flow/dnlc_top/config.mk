@@ -131,6 +131,15 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# A site of padding on each side of every cell, in the global placement and
+# in each legalization after it, the ECO's too. The detailed route of run
+# top_route_9 stalled on 23 markers at spots where cells abut without a gap
+# in bins of the spine filled to 0.69 to 0.96 after the tree and the hold
+# repair, against 0.44 on average. On that run's netlist the padded
+# placement's fullest 8 um bin fell from 0.66 to 0.61 (run top_route_10).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
@@ -141,6 +150,16 @@ export DNLC_SDC_FILE          = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_pre.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/clock.tcl
+
+# The tree builder's buffers go up to BUFx12f. With every buffer allowed it
+# put 1,592 BUFx24_ASAP7_75t_L on the top's tree, up to 20 in an 8 um bin of
+# the miss table where the detailed route of run top_route_9 stalled, and
+# one of them was the top's worst clock cell in the drop re-solved in run
+# top_route_7. On top_route_9's placement this list left 515 buffers of
+# BUFx12f and over and the fullest bins there at 0.64 instead of 0.75, for
+# 3 ps of setup and a hold miss of 15 ps at one scan link that the repairs
+# after the tree still take (runs top_route_9 and top_route_10).
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # A few picoseconds of hold margin, for flat timing across the hierarchy.
 # With 10 ps, the scan links between neighbouring flops, most of them a
