@@ -12,7 +12,7 @@ ports, fields and rules are given in the Murau-DNLC interface specification,
 and the ring's registers in the Murau-DNLC register map. These notes state
 what the chip must provide and observe.
 
-The partition is signed off (run bank_route_5). The top is being laid out
+The partition is signed off (run bank_eco_2). The top is being laid out
 again and is not signed off, so its layout figures in these notes come from
 its last routed run, signoff_1, and are marked with that run.
 
@@ -48,7 +48,7 @@ of setup and 8 ps of hold uncertainty on both clocks.
 
 Each copy of ``dnlc_bank`` builds its own tree from its ``clk`` and
 ``ring_clk`` pins on the spine edge. The insertion delay of the signed bank
-(run bank_route_5) is listed below for each corner. The mean is sign-off's
+(run bank_eco_2) is listed below for each corner. The mean is sign-off's
 clock arrival averaged over the bank's port registers (4,327 on ``clk`` and
 49 on ``ring_clk``), and the arcs are the rising-edge min and max
 clock-tree-path arcs of the bank's Liberty views. Sign-off reads the same arrival in
@@ -58,9 +58,9 @@ clock-tree-path arcs of the bank's Liberty views. Sign-off reads the same arriva
 ======  ===============  ==================  ====================  ==================
 corner  ``clk`` mean     ``clk`` arcs        ``ring_clk`` mean     ``ring_clk`` arcs
 ======  ===============  ==================  ====================  ==================
-SS      302.5 ps         214.7 to 279.7 ps   239.2 ps              171.7 to 191.9 ps
-TT      222.4 ps         164.1 to 218.4 ps   172.5 ps              130.7 to 146.0 ps
-FF      178.3 ps         135.2 to 185.0 ps   135.8 ps              107.9 to 120.3 ps
+SS      306.5 ps         220.3 to 301.4 ps   240.8 ps              173.2 to 195.1 ps
+TT      225.4 ps         168.5 to 240.4 ps   173.6 ps              132.2 to 147.8 ps
+FF      180.7 ps         137.7 to 207.4 ps   136.7 ps              108.5 to 121.4 ps
 ======  ===============  ==================  ====================  ==================
 
 The top delays each bank's ``clk`` pin so that the bank's registers are
@@ -473,8 +473,10 @@ level                                   rail share      clock share     measured
 ``dnlc_top``, bumps to partition pins   1.3% (9.1 mV)   1.3% (9.1 mV)   6.85% VDD, 6.02% VSS (signoff_1);
                                                                         1.26% VDD, 1.14% VSS re-solved
                                                                         with the flow's grid (top_route_7)
-``dnlc_bank``, pins to cells            1.1% (7.7 mV)   0.3% (2.1 mV)   0.70% VDD, 0.69% VSS
-                                                                        (bank_route_5)
+``dnlc_bank``, pins to cells            1.1% (7.7 mV)   0.3% (2.1 mV)   0.67% VDD, 0.69% VSS
+                                                                        (bank_eco_2); worst clock
+                                                                        cell 0.32% VDD, 0.28% VSS
+                                                                        (bank_route_6, same tree)
 sum, at 1.25 times the virus power      3%              2%              8.4%, and 8.1% at a clock buffer
                                                                         (signoff_1)
 ======================================  ==============  ==============  ==================================
@@ -482,11 +484,12 @@ sum, at 1.25 times the virus power      3%              2%              8.4%, an
 Sign-off holds each level to its rail share at every node, and the
 project's ``make ir-combined`` holds the sum at 1.25 times to 3% on a rail
 and 2% at a clock cell. The clock shares are met only through that sum.
-The bank's worst VDD node in run bank_route_5 is an SRAM clock buffer
-(``sram_clock_buffer_1``, 4.92 mV, 0.70%), above the bank's clock share.
-At that buffer the top's drop at the bank's pins must stay below 0.90%
-(6.3 mV), not 1.3%, for the sum to pass, and the flow's top grid re-solves
-to 1.16% (8.1 mV) at the banks' pins.
+The signed bank's worst clock cell is a leaf buffer of its register tree
+(``clkbuf_leaf_12_clk_regs``, 2.25 mV, 0.32% of VDD, run bank_route_6,
+whose tree the ECO of run bank_eco_2 left alone), just above the bank's
+clock share. At that buffer the top's drop at the bank's pins must stay
+below 1.28% (9.0 mV) for the sum to pass, and the flow's top grid
+re-solves to 1.16% (8.1 mV) at the banks' pins, about 1.85% combined.
 
 10 Known limitations
 ====================
@@ -501,9 +504,10 @@ item                            figure                                          
 top's IR share not yet judged   6.85% of VDD against 1.3% with the first grid;      runs signoff_1,
                                 1.26% of VDD and 1.14% of VSS with the flow's grid  top_route_7
                                 solved again on the same load
-combined drop at bank clocks    0.70% in the bank at an SRAM clock buffer plus      runs bank_route_5 and
-                                1.16% of the top at the bank's pins: 2.3% at 1.25   top_route_7 (re-solved)
-                                times the virus power, against 2%
+combined drop at bank clocks    0.32% in the bank at a leaf clock buffer plus       runs bank_route_6 and
+                                1.16% of the top at the bank's pins: about 1.85%    top_route_7 (re-solved)
+                                at 1.25 times the virus power, against 2%; not
+                                measured on an assembled top
 skew across the hierarchy       211.1 ps at SS and 134.4 ps at FF, against 100 ps   run signoff_1, flat check
 bank's internal skew, flat      117.5 ps at SS and 83.7 ps at FF over 8,107 sinks,  run signoff_1, flat check
                                 against 80 ps
@@ -517,9 +521,10 @@ columns, specification section 11.1) comes from the drop solved again in
 OpenROAD on the placement and power of run signoff_1, which only ranks
 grids. The figure that counts will come from sign-off on a top built with
 this grid, which has not run. The bank's SRAM clock buffers stand in the
-gap between its SRAM columns, where the bank's own drop is highest, so the
-sum at those clock cells misses the 2% limit even with both levels within
-their rail shares.
+gap between its SRAM columns, where the bank's own drop is highest; since
+run bank_route_6 they sit under an M5 pair of their own and the upper
+clock tree on the M5 pairs, which took the bank's worst clock cell from
+0.70% to 0.32% (specification, section 11.1).
 
 The skews are those of the project's flat timing across both levels
 (record of run signoff_1, section 3). In that run the top's registers

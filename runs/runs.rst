@@ -36,6 +36,7 @@ top_route_8       dnlc_top   grt     -41.2       -2,361     8.0     0         ..
 top_route_9       dnlc_top   grt     -24.6       -535       6.5     0         (5)    94,917 die        237069a, 13fe130
 bank_grid_1       dnlc_bank  grid    ..          ..         ..      0         ..     16,894 die        see its record
 bank_route_6      dnlc_bank  final   30.6        0          1.2     0         0      16,894 die        8e2beb0
+bank_eco_2        dnlc_bank  eco     31.4        0          1.8     0         0      16,894 die        1cf01ca
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
 For top_route_2 the WNS and hold are the flow's estimates after the repair
@@ -64,3 +65,5 @@ at 23 markers after nine passes. bank_grid_1 re-solved the grid of
 bank_route_5's sign-off database, and its overflow is that of a global
 route of the bank's tree stage with the chosen grid. bank_route_6 is judged by
 sign-off (SIGNOFF FAIL, electrical only: 0.5 ps of data slew on four pins).
+bank_eco_2 is the ECO of bank_route_6's routed bank and is signed (SIGNOFF
+PASS); its figures are sign-off's.

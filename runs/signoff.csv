@@ -36,16 +36,16 @@ dnlc_bank,bench_virus_invalidations_per_cycle,0.999
 dnlc_bank,bench_virus_lookups_per_cycle,0.999
 dnlc_bank,bench_virus_name_store_accesses_per_cycle,1
 dnlc_bank,bench_virus_start_ns,453
-dnlc_bank,cell_area_um2,5917.15
+dnlc_bank,cell_area_um2,5918.78
 dnlc_bank,core_area_um2,16329.6
 dnlc_bank,die_area_um2,16894.1
 dnlc_bank,excepted_endpoints,1036
 dnlc_bank,exceptions,6
-dnlc_bank,hold_slack_ns,0.001228
+dnlc_bank,hold_slack_ns,0.001844
 dnlc_bank,max_delays_ns,0.938
 dnlc_bank,period_ns,0.938
-dnlc_bank,power_mw,53.7712
-dnlc_bank,setup_slack_ns,0.030577
+dnlc_bank,power_mw,53.7765
+dnlc_bank,setup_slack_ns,0.031441
 dnlc_bank,synth_cells,27918
 dnlc_bank,timed_endpoints,35596
-dnlc_bank,wire_length_um,262936
+dnlc_bank,wire_length_um,263004

@@ -23,15 +23,15 @@ ImageMagick's `convert`.
 
 ## Status
 
-The design is not signed off. The bank partition is: run bank_route_5 (the
-bank laid out again from its clock tree at commit e92937e, with its SRAM
-clock buffers a tree level up, `runs/bank_route_5.rst`) gives SIGNOFF PASS
-at `dnlc_bank` with 28 checks passed, setup +23.9 ps at SS and hold +3.9 ps
-at FF. The bank of the current flow (run bank_route_6, commit 8e2beb0, its
-clock cells on M5 pairs) reads SIGNOFF FAIL on 0.5 ps of data slew at four
-pins, with 27 checks passed and its worst clock cell at 0.32% of the supply
-(0.70% before). The top is not signed off. Its last routed database with a `signoff` verdict is
-that of run signoff_1 (commit 0bfcdff): SIGNOFF FAIL with 20 checks passed,
+The design is not signed off. The bank partition is: run bank_eco_2 (the
+routed bank of run bank_route_6, commit 8e2beb0, with its clock cells on M5
+pairs, after the ECO stage of commit 1cf01ca sized up one slew driver and
+added 22 hold buffers, `runs/bank_eco_2.rst`) gives SIGNOFF PASS at
+`dnlc_bank` with 28 checks passed, setup +31.4 ps at SS, hold +1.8 ps at FF
+and its worst clock cell at 0.32% of the supply.
+
+The top is not signed off. Its last routed database with a `signoff`
+verdict is that of run signoff_1 (commit 0bfcdff): SIGNOFF FAIL with 20 checks passed,
 and the project's checks across the hierarchy fail on it too
 (`runs/signoff_1.rst`, section 3). Every cause found there has a change
 committed since: the RTL of the miss, response, invalidation and fill ports
@@ -65,13 +65,13 @@ maps; neither has run on a routed top of the current RTL.
 | power virus load (`test=virus`, its window) | every bank reading and comparing | 999 lookups and 999 invalidations a kilocycle; each bank issuing in 0.625 of the cycles (the design's bound); name store and fill queue 1.0 access a cycle | bank_route_5 |
 | bench mutants caught, bank and top | 85% and 70% | bank 93% and 95%; top 93% and 95% (control logic second) | mutants_2 |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% | bank_route_5, mutants_2 |
-| partition outline and utilization | 1.4:1 at 56% | core 108.00 x 151.20 um (1.400), 56% placed, 61.7% final | bank_route_5 (`make own-checks-bank`) |
-| partition die area | at most 17,000 um2 | 16,894 um2 | bank_route_5 |
-| bank setup and hold, both modes, SS and FF | no violation | setup +23.9 ps (SS), hold +3.9 ps (FF); +30.6 ps and +1.2 ps with the current flow | bank_route_5; bank_route_6 |
-| bank clock skew and slew (TT) | 80 ps; 60 ps | 45.5 ps; 30.4 ps (`signoff`); 117.5 ps over registers and SRAM pins at SS in the project's flat check of signoff_1, before the SRAM clocks moved up | bank_route_5; signoff_1 |
-| bank routing, DRC, LVS | clean | no marker, DRC and LVS passed | bank_route_5 |
-| bank IR drop at the virus power | 1.1% (its share) | 0.70%, at an SRAM clock buffer (clock share 0.3%); 0.69% at an SRAM, worst clock cell 0.32% (VDD) and 0.28% (VSS) with the current flow | bank_route_5; bank_route_6 |
-| bank power on the virus window at TT | .. | 53.65 mW | bank_route_5 |
+| partition outline and utilization | 1.4:1 at 56% | core 108.00 x 151.20 um (1.400), 56% placed (bank_route_5), 62.3% final | bank_eco_2 (`make own-checks-bank`) |
+| partition die area | at most 17,000 um2 | 16,894 um2 | bank_eco_2 |
+| bank setup and hold, both modes, SS and FF | no violation | setup +31.4 ps (SS), hold +1.8 ps (FF) | bank_eco_2 |
+| bank clock skew and slew (TT) | 80 ps; 60 ps | 48.7 ps; 41.7 ps (`signoff`); 117.5 ps over registers and SRAM pins at SS in the project's flat check of signoff_1, before the SRAM clocks moved up | bank_eco_2; signoff_1 |
+| bank routing, DRC, LVS | clean | no marker, DRC and LVS passed | bank_eco_2 |
+| bank IR drop at the virus power | 1.1% (its share) | 0.69% (VSS) and 0.67% (VDD), at SRAMs; worst clock cell 0.32% (VDD) and 0.28% (VSS) against a clock share of 0.3%, read on bank_route_6, whose tree bank_eco_2 kept | bank_eco_2; bank_route_6 |
+| bank power on the virus window at TT | .. | 53.78 mW | bank_eco_2 |
 | top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | signoff_1 |
 | top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | signoff_1 (`make own-checks-top`) |
 | top setup and hold (`signoff`, bank views) | no violation | setup -88.7 ps (SS), hold -9.2 ps (FF); the flow's estimate at global route -12.4 ps of setup and +7.1 ps of hold in run top_route_6 | signoff_1; top_route_6 |
@@ -81,9 +81,9 @@ maps; neither has run on a routed top of the current RTL.
 | top static IR at the virus power | 1.3% (its share) | 6.85% VDD, 6.02% VSS; 1.18% VDD and 1.14% VSS with the flow's grid re-solved on the same load | signoff_1; top_route_7 |
 | combined IR at 1.25 times the virus power | 3% a rail, 2% at clock cells | 8.4%; 8.1% (signoff_1); about 1.85% at the bank's worst clock cell from the re-solved top (1.16% at the bank pins) and the bank of the current flow (0.32%), not measured on an assembled top | signoff_1 (`make ir-combined`); bank_route_6, top_route_7 |
 | top routing, DRC, LVS | clean | no marker, DRC and LVS passed | signoff_1 |
-| SLVT share of instances | at most 25% | bank 15.0% of 36,900; top's own 2.3% of 56,116 | bank_route_5 (`make own-checks-bank`), signoff_1 (`own-checks-top`) |
+| SLVT share of instances | at most 25% | bank 14.6% of 38,132; top's own 2.3% of 56,116 | bank_eco_2 (`make own-checks-bank`), signoff_1 (`own-checks-top`) |
 | scan chains | at most 400 flops, one clock each | bank 24 of at most 353; top 32 of at most 359 | signoff_1 |
-| scan shift through every chain at 100 MHz | every chain | bank 24 chains, 8,405 flops, passed; top 128 chains, 44,974 flops, passed | bank_route_5 (`make scan-sim-bank`); signoff_1 |
+| scan shift through every chain at 100 MHz | every chain | bank 24 chains, 8,405 flops, passed; top 128 chains, 44,974 flops, passed | bank_eco_2 (`make scan-sim-bank`); signoff_1 |
 | control outputs known after reset (four-state) | none unknown | 7 outputs (134 bits) known at 746 edges | `make xcheck`, 825b2bf |
 | register map walked through the ring | every register, after each reset | 80 registers, 3 resets, passed | `test=ring`, ae6c361 |
 
@@ -104,15 +104,12 @@ maps; neither has run on a routed top of the current RTL.
   stopped in its tenth pass without a database.
 - Top static IR: the flow's grid re-solves to 1.18% and 1.14% (share
   1.3%); sign-off on a layout built with it has not run.
-- Combined drop at clock cells: the signed bank's SRAM clock buffers read
-  0.70% of the bank's own drop, against a clock share of 0.3%, so with the
-  top's 1.16% at the bank pins the sum is about 2.3% at 1.25 times the
-  virus power, against 2%. The bank of the current flow reads 0.32% in
-  sign-off (run bank_route_6), about 1.85% combined; a top built with it
-  must show the combined figure.
-- The bank of the current flow misses only sign-off's data slew limit, by
-  0.5 ps at four pins of its queue (run bank_route_6); its ECO stage
-  repairs timing only. Its scan shift passed (24 chains, 8,405 flops).
+- Combined drop at clock cells: the signed bank's worst clock cell reads
+  0.32% of the bank's own drop (run bank_route_6, whose tree run
+  bank_eco_2 kept), just above its clock share of 0.3%, so with the top's
+  1.16% at the bank pins the sum is about 1.85% at 1.25 times the virus
+  power, against 2%; a top built with this bank must show the combined
+  figure.
 - The interface specification gives the invalidation no response (section
   4.3), where the plan answers it with status invalidated; its tag field is
   listed as an unread input in the top's sign-off configuration.
