@@ -838,6 +838,15 @@ leaf carries a stub to one buffer input instead of the SRAM pin's 25 fF.
 Run bank_route_2 hung the SRAM pins on leaves 30 to 76 um away, and 5
 register clock pins on those leaves had 168.9 ps of slew at TT.
 
+At the top the tree builder may use ``BUFx4f``, ``BUFx6f``, ``BUFx8`` and
+``BUFx12f`` only. With every buffer allowed it put 1,592 ``BUFx24`` on the
+top's tree, as the roots of the gated groups and as its own delay buffers,
+up to 20 of them in an 8 um bin of the miss table where the detailed route
+of run top_route_9 stalled; one of them was the top's worst clock cell in
+the drop re-solved in run top_route_7. With the list, run top_route_10's
+tree met setup and hold after its repair (+0.1 ps and +8.0 ps at SS and in
+the hold margin), with the top's registers at 662.7 ps on average at SS.
+
 Three steps follow at the top. The spine SRAMs' buffers move four levels
 up, to the root of the register tree (``clk_regs``). On the leaf the SRAMs
 were clocked about 120 ps after the registers that write them, which sit

@@ -156,7 +156,8 @@ $(eval $(call stage,bank,finish,Finishing,$(bank_STAMPS)/route.done,,$(TOOL_ROAD
 bank_ECO = FLOW_VARIANT=eco DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5
 $(eval $(call stage,bank,eco,ECO,$(bank_STAMPS)/finish.done,\
   flow/lib/eco.tcl flow/lib/eco_stage.tcl $(bank_DIR)/eco.tcl $(bank_SDC_ALL),$(TOOL_ROAD),\
-  $(bank_ECO) run RUN_SCRIPT=$(bank_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco DNLC_ECO_BASE=$(bank_VIEWS),\
+  $(bank_ECO) run RUN_SCRIPT=$(bank_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco DNLC_ECO_BASE=$(bank_VIEWS) \
+    DNLC_ECO_BASE_DRC=$(bank_WORK)/reports/asap7/dnlc_bank/base/5_route_drc.rpt,\
   $(bank_ECO) do-6_report do-gds))
 
 stage_of_base_3_place = place
@@ -235,7 +236,8 @@ top_FINAL   = $(top_WORK)/results/asap7/dnlc_top/$(TOP_VARIANT)
 top_ECO = FLOW_VARIANT=eco DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5
 $(eval $(call stage,top,eco,ECO,$(top_STAMPS)/finish.done,\
   flow/lib/eco.tcl flow/lib/eco_stage.tcl $(top_DIR)/eco.tcl $(top_SDC_ALL) $(bank_FINAL)/6_final.gds,$(TOOL_ROAD),\
-  $(top_ECO) run RUN_SCRIPT=$(top_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco DNLC_ECO_BASE=$(top_VIEWS),\
+  $(top_ECO) run RUN_SCRIPT=$(top_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco DNLC_ECO_BASE=$(top_VIEWS) \
+    DNLC_ECO_BASE_DRC=$(top_WORK)/reports/asap7/dnlc_top/base/5_route_drc.rpt,\
   $(top_ECO) do-6_report do-gds))
 
 # -----------------------------------------------------------------------------

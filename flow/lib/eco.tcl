@@ -183,3 +183,31 @@ proc eco_upsize_slew_drivers {limit margin} {
   }
   return $resized
 }
+
+# Signal nets named in a detailed router's marker report ("srcs: net:NAME").
+# The report escapes hierarchy and brackets with a backslash, which the
+# database's names may or may not carry, so both spellings are looked up.
+proc eco_marker_nets {block report} {
+  set nets [dict create]
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [split [string trim $sources] " "] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set name [string range $source 4 end]
+      foreach candidate [list $name [string map {\\ {}} $name]] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set nets [$net getName] 1
+          break
+        }
+      }
+    }
+  }
+  close $file
+  return [dict keys $nets]
+}

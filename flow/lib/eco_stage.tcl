@@ -106,6 +106,19 @@ puts "eco: $locked cells locked, $added added, [expr {[llength $changed] - $adde
 set touched [eco_touched_nets $block $terms_before $changed]
 puts "eco: wires of [eco_destroy_wires $block $touched] of [llength $touched] touched nets destroyed"
 
+# Markers that the level's own detailed route left (DNLC_ECO_BASE_DRC, its
+# final marker report): the nets at them lose their wires too and are
+# routed again from new guides with the rest, since more passes of the
+# same route did not clear them (run top_route_9 stalled on 23 markers).
+# A report without markers, as the bank's, changes nothing.
+if {[info exists ::env(DNLC_ECO_BASE_DRC)] && $::env(DNLC_ECO_BASE_DRC) ne ""} {
+  if {![file exists $::env(DNLC_ECO_BASE_DRC)]} {
+    error "eco: no marker report $::env(DNLC_ECO_BASE_DRC)"
+  }
+  set marked [eco_marker_nets $block $::env(DNLC_ECO_BASE_DRC)]
+  puts "eco: wires of [eco_destroy_wires $block $marked] of [llength $marked] nets at the base route's markers destroyed"
+}
+
 # Started on a routed database, the global router stops with GRT-0116 on
 # overflow that the detailed router does not see, so its guides are taken
 # as they are and the detailed route must end without markers.
