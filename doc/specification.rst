@@ -753,6 +753,20 @@ over the layers in proportion to their free tracks, no cut takes more than
 placed top on this floorplan (run top_trial_2, before the clock tree) ended
 without overflow, at 42% of M3, 33% of M5 and 26% of M7 over the whole die.
 
+The cuts leave room, but the detailed route of the top's logic needs room
+beside each cell's pins too. The top's placement pads every cell with one
+site on each side, in the global placement and in every legalization after
+it. The spine's rows are about 44% full on average after the tree and
+the repairs, but the miss table's entries, their match logic and their
+clock gates gather at its middle, where bins of 8 um stood at 0.69 to
+0.75 in run top_route_9, whose detailed route stalled there. With the
+padding and the tree's smaller buffers (section 9.1) 14 spine bins
+passed 0.6 after the tree instead of 82, the fullest at 0.73 (run
+top_route_10, section 1, trial B). Only the clock trunk keeps the tree
+builder's double-spaced rule: the root nets of the entries' gated trees,
+each spanning about 70 um of that region, carried most of the markers
+left after six passes of run top_route_10's first detailed route.
+
 8.6 Channel between the rows
 ----------------------------
 

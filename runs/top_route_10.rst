@@ -1,0 +1,360 @@
+=====================================================================
+Run top_route_10: cell padding and a tree of smaller buffers
+=====================================================================
+
+The top of commit 8fba698 (the RTL of run top_route_9, the bank of run
+bank_eco_2 and its views) was laid out from synthesis with ``make -f
+flow/flow.mk route-top`` at 12 threads. It carries two changes, both aimed
+at the detailed-route stall of run top_route_9: one site of padding on each
+side of every cell in the global placement and in every legalization after
+it, and the tree builder's buffers limited to ``BUFx4f``, ``BUFx6f``,
+``BUFx8`` and ``BUFx12f``. Its detailed route was stopped in its seventh
+pass at 42 markers (section 3), and the route stage was started again from
+the same tree with the change of commit 9f84515 (section 5).
+
+1 Cause and trials
+==================
+
+Of the 45 markers in the report written after the sixth pass of
+top_route_9's detailed route, 20 lay within 5 um of (145, 152) um, among
+the miss table's entry registers, their match logic and clock gates. A
+count of standard-cell area in 8 um bins of top_route_9's global-route
+database put that spot at 0.69 and 0.75 of the bin, with 17 and 20 buffers
+of ``BUFx12f`` and over in each, against 0.44 on average over the spine's
+bins. The tree builder had placed 1,592 ``BUFx24_ASAP7_75t_L`` on the top's
+tree (roots of the gated groups and the tree's own delay buffers), which
+the README already listed for their clock power and for the worst clock
+cell of run top_route_7. Other markers sat on M3 beside the spine's M5
+strap pairs, at their stacked vias (x = 131.03, 147.23 um), and at
+``u_bank1``'s corner, against the bank's obstruction, on the bank's pins
+``scan_out[108]`` and two others about 1 um above the bank's south edge.
+
+Two trials, each judged at its tree, preceded the run; neither was routed.
+
+- Trial A, on top_route_9's placement and bank (the tree stage alone, 4
+  threads): with the buffer list the tree had no ``BUFx24``, 1,470
+  ``BUFx8`` and 378 ``BUFx12f``; the fullest spine bins after the tree
+  fell from 0.75 and 0.69 to 0.64 and 0.63, and the bins over 0.7 from 18
+  to 6. The tree's repair ended at -27.7 ps of setup (237 endpoints)
+  against -24.3 ps (113) and with a hold miss of 14.9 ps at one scan link
+  (``u_fill_queue/g_header[14].word[12]``, SI), against 4.3 ps there.
+- Trial B, padding and buffer list together, from top_route_9's
+  synthesized netlist with the bank views of run bank_route_6 (floorplan,
+  placement and tree, 6 threads): the fullest 8 um bin after placement
+  fell from 0.66 to 0.61 and the bins over 0.6 from 8 to 1, with the
+  placement's setup estimate at -35.4 ps (TNS -2,136 ps) against -41.9 ps
+  (TNS -2,437 ps). After the tree, 14 spine bins stood over 0.6 and 4 over
+  0.7 (82 and 18 with the stock tree), and the tree's repair met setup
+  (+0.3 ps) and hold (+8.0 ps, the margin) with 717 hold buffers.
+
+2 Figures up to the global route
+================================
+
+The flow's estimates at SS, beside run top_route_9. The rows of the tree
+for top_route_9 are those of its tree trial with the tree steps of the
+flow (its record, section 4, on its own placement); its global route rows
+are those of the run itself, whose tree was the one before.
+
+================================  ==================  ==================
+figure                            top_route_9         top_route_10
+================================  ==================  ==================
+cells at synthesis                43,614              43,614
+setup after placement             -41.9 ps            -68.4 ps
+top registers, mean arrival       659.8 ps            662.7 ps
+bank registers (four banks)       657.2 to 660.4 ps   665.3 to 674.4 ps
+setup after the tree's repair     -24.3 ps (113)      +0.1 ps (0)
+hold after the tree's repair      -4.3 ps             +8.0 ps (margin)
+hold buffers of the tree          460                 704
+global route usage, overflow      38.2%, 0            38.6%, 0
+setup after the global route      -24.6 ps (TNS -535) -1.2 ps (TNS -1.2)
+hold after the global route       +6.5 ps             -1.9 ps
+global route stage                41 min              9 min
+================================  ==================  ==================
+
+The tree put 64 delay buffers ahead of 25 clock gates in three passes, and
+six to eight ``BUFx4f`` ahead of each bank's clock pin, which left the
+banks' registers 3 to 12 ps after the mean of the top's. The hold miss
+after the global route is one scan link into the fill queue
+(``u_fill_queue/upper_half[118]``, SI), which the global route's repair
+took from -39.9 ps to -1.9 ps and then left (RSZ-0064).
+
+3 Detailed route, first start
+=============================
+
+The detailed route (12 threads; the bank's sign-off ran beside it for its
+first half hour) went down as listed below.
+
+========  =======  =======  =======  =======  =======  =======
+pass      1        2        3        4        5        6
+========  =======  =======  =======  =======  =======  =======
+markers   30,195   6,142    4,864    325      49       42
+minutes   26.4     38.4     29.9     20.7     10.8     15.2
+========  =======  =======  =======  =======  =======  =======
+
+Each pass had fewer markers than the same pass of run top_route_9 (33,359,
+6,781, 5,783, 511, 59 and 45), and the spots of that run at ``u_bank1``'s
+corner and in the channel were gone. Of the 42 markers in the report
+written after the sixth pass, 31 lay in the miss table, in the spine
+between y = 151 and 193 um, and 23 were on clock nets behind clock gates,
+22 of them the miss table entries' own clock nets
+(``u_miss_table/g_entry[N].entry_clk`` and the roots
+``clknet_0_u_miss_table/g_entry[N].entry_clk``), with metal spacing,
+shorts and end-of-line rules on M2 to M5. The tree builder gives the root
+net of each tree it builds a double-spaced rule. 444 nets of this top had
+one, and the root nets of the 32 entries' trees each span about 70 um of
+the spine (half-perimeter of their five pins, 59.7 to 70.8 um) over the
+same region. The seventh pass was stopped at 60% after 2 h 31 min of
+detailed routing, without a database, since the passes after the fifth
+took 10 to 15 minutes for a few markers each, as in top_route_9, and the
+stage would only have written its database after its 64th.
+
+4 Clock gates and hold buffers
+==============================
+
+The tree of this run (which section 5 keeps) was read on the global
+route's database with the placement estimate at SS: the project's
+``scripts/clock_gate_report.tcl`` lists 203 clock gates of the top with
+11,171 registers behind them, every one with a positive enable slack, the
+least +55.9 ps (``u_lkp_in/u_port_gate``, 328 registers). The subtree
+latency from gate to registers is 178.4 ps at most. The full list is the
+appendix.
+
+The hold-buffer census (``scripts/hold_buffer_census.tcl``, FF, placement
+estimate) counts 3,194 hold buffers in the database after the global
+route's repair, against 5,328 at the tree of run top_route_9 and 6,536 in
+run signoff_1:
+
+==========================  =========  =============================
+class                       buffers    paths
+==========================  =========  =============================
+port to register            1,243      451
+SRAM write inputs           1,067      325
+register to register        626        384
+scan links                  258        215
+==========================  =========  =============================
+
+5 Route with the rule on the trunk only
+=======================================
+
+Commit 9f84515 keeps the double-spaced rule on the 36 nets of the clock
+trunk and the delay chains (``clk``, ``clk_regs``, ``ring_clk`` and their
+first levels, the partition delay chains) and takes it off the 408 nets
+behind clock gates, and stops the detailed route after ten passes, so that
+the route stage writes its database and any markers left go to the ECO
+stage's re-route of their nets (commit daf1b80). The route stage was
+started again from this run's tree at 14 threads.
+
+Appendix: clock gates of the top
+================================
+
+Gate, registers behind it, clock arrival at the gate's clock pin (ps),
+latency from the gate to its registers (ps) and enable slack (ps), at SS
+with the placement estimate on the global route's database, sorted by
+slack. The ring node's gate is on ``ring_clk`` (10 ns).
+
+.. code-block:: text
+
+   gate                                                        regs    clock  subtree ENA slack
+   u_lkp_in/u_port_gate/u_icg                                   328    525.9    132.6      55.9
+   u_miss_table/u_header_gate/u_icg                             216    507.3    150.9      64.7
+   u_fill_queue/u_head_gate/u_icg                                60    571.6    131.4      71.9
+   u_steer/g_pair[1].u_inv_gate/u_icg                            69    534.8    138.1      85.4
+   u_fill_queue/g_header[36].u_word_gate/u_icg                   16    588.3     90.0     106.4
+   u_fill_queue/g_header[68].u_word_gate/u_icg                   16    600.6     89.2     116.2
+   u_steer/g_pair[0].u_inv_gate/u_icg                            69    534.9    137.4     116.4
+   u_fill_queue/g_header[4].u_word_gate/u_icg                    16    596.2     87.2     117.2
+   u_fill_queue/g_header[20].u_word_gate/u_icg                   16    596.1     88.5     117.5
+   u_fill_queue/g_header[84].u_word_gate/u_icg                   16    601.3     90.2     118.5
+   u_fill_queue/g_header[100].u_word_gate/u_icg                  16    594.2     88.6     118.6
+   u_fill_queue/g_header[50].u_word_gate/u_icg                   16    563.0     83.3     119.8
+   u_fill_queue/u_read_gate/u_icg                                23    582.2     98.3     119.8
+   u_fill_queue/g_header[82].u_word_gate/u_icg                   16    568.7     84.7     122.6
+   u_miss_table/u_upper_gate/u_icg                              128    536.9    132.4     126.3
+   u_fill_queue/u_check_gate/u_icg                              127    545.3    141.0     131.7
+   u_fill_queue/g_header[32].u_word_gate/u_icg                   16    587.6     87.6     134.7
+   u_fill_queue/g_header[96].u_word_gate/u_icg                   16    591.1     89.9     134.8
+   u_fill_queue/g_header[48].u_word_gate/u_icg                   16    586.1     91.0     135.5
+   u_fill_queue/g_header[34].u_word_gate/u_icg                   16    587.6     85.0     136.3
+   u_fill_queue/g_header[98].u_word_gate/u_icg                   16    594.7     90.5     140.4
+   u_fill_queue/g_header[112].u_word_gate/u_icg                  16    594.0     93.1     142.5
+   u_fill_queue/g_header[114].u_word_gate/u_icg                  16    593.9     90.5     145.6
+   u_fill_queue/g_header[16].u_word_gate/u_icg                   16    608.8     86.9     149.5
+   u_fill_queue/g_header[18].u_word_gate/u_icg                   16    608.9     91.5     151.2
+   u_fill_queue/g_header[52].u_word_gate/u_icg                   16    584.0     88.5     163.0
+   u_fill_queue/g_header[80].u_word_gate/u_icg                   16    623.9     90.5     165.7
+   u_fill_queue/g_header[2].u_word_gate/u_icg                    16    626.0     83.8     168.1
+   u_fill_queue/g_header[64].u_word_gate/u_icg                   16    631.4     86.3     170.7
+   u_fill_queue/g_header[66].u_word_gate/u_icg                   16    631.4     85.4     173.3
+   u_fill_queue/g_header[0].u_word_gate/u_icg                    16    625.9     82.4     174.7
+   u_fill_queue/g_header[116].u_word_gate/u_icg                  16    593.4     89.9     175.4
+   u_miss_table/g_entry[8].u_entry_gate/u_icg                    90    523.4    140.4     175.6
+   u_miss_table/g_entry[16].u_entry_gate/u_icg                   90    523.3    145.6     177.3
+   u_miss_table/g_entry[24].u_entry_gate/u_icg                   90    523.5    149.1     202.7
+   u_fill_queue/g_header[38].u_word_gate/u_icg                   16    588.3     87.4     203.5
+   u_miss_table/g_entry[9].u_entry_gate/u_icg                    90    523.7    147.5     208.3
+   u_miss_table/g_entry[0].u_entry_gate/u_icg                    90    554.5    147.2     208.7
+   u_miss_table/g_entry[19].u_entry_gate/u_icg                   90    522.8    147.4     209.9
+   u_fill_queue/g_header[102].u_word_gate/u_icg                  16    594.2     88.1     213.4
+   u_fill_queue/g_header[86].u_word_gate/u_icg                   16    601.3     90.6     219.4
+   u_steer/g_pair[0].u_lkp_gate/u_icg                           337    503.9    147.8     220.5
+   u_fill_queue/g_header[70].u_word_gate/u_icg                   16    601.0     90.7     221.0
+   u_miss_table/g_entry[11].u_entry_gate/u_icg                   90    532.5    145.2     222.8
+   u_fill_queue/g_header[54].u_word_gate/u_icg                   16    617.7     86.1     226.3
+   u_miss_table/g_entry[27].u_entry_gate/u_icg                   90    521.9    148.6     226.4
+   u_fill_queue/g_header[118].u_word_gate/u_icg                  16    593.2     88.3     227.3
+   u_miss_table/g_entry[25].u_entry_gate/u_icg                   90    521.9    146.6     229.4
+   u_miss_table/g_entry[17].u_entry_gate/u_icg                   90    523.5    146.1     230.8
+   u_fill_queue/g_header[22].u_word_gate/u_icg                   16    596.2     90.2     232.8
+   u_fill_queue/g_header[6].u_word_gate/u_icg                    16    595.3     87.7     233.0
+   u_miss_table/g_entry[31].u_entry_gate/u_icg                   90    523.5    147.8     233.3
+   u_miss_table/g_entry[18].u_entry_gate/u_icg                   90    548.7    145.3     237.3
+   u_miss_table/g_entry[1].u_entry_gate/u_icg                    90    554.9    148.0     238.6
+   u_miss_table/g_entry[10].u_entry_gate/u_icg                   90    554.5    147.5     240.1
+   u_miss_table/g_entry[3].u_entry_gate/u_icg                    90    553.9    146.9     242.9
+   u_miss_table/g_entry[6].u_entry_gate/u_icg                    90    524.1    142.3     245.2
+   u_miss_table/g_entry[2].u_entry_gate/u_icg                    90    554.0    145.7     245.4
+   u_miss_table/g_entry[30].u_entry_gate/u_icg                   90    522.7    145.9     246.4
+   u_miss_table/g_entry[28].u_entry_gate/u_icg                   90    522.8    144.8     248.5
+   u_fill_queue/g_header[44].u_word_gate/u_icg                   16    588.7     87.8     251.2
+   u_fill_queue/g_header[46].u_word_gate/u_icg                   16    588.8     87.5     252.2
+   u_miss_table/g_entry[7].u_entry_gate/u_icg                    90    553.8    147.2     258.5
+   u_miss_table/g_entry[15].u_entry_gate/u_icg                   90    553.8    144.7     260.1
+   u_miss_table/g_entry[29].u_entry_gate/u_icg                   90    523.6    149.9     261.6
+   u_fill_queue/g_header[76].u_word_gate/u_icg                   16    599.7     91.5     262.3
+   u_fill_queue/g_header[127].u_word_gate/u_icg                  16    585.5     89.7     262.5
+   u_miss_table/g_entry[26].u_entry_gate/u_icg                   90    556.9    141.0     263.0
+   u_miss_table/g_entry[21].u_entry_gate/u_icg                   90    522.6    147.7     263.5
+   u_fill_queue/g_header[92].u_word_gate/u_icg                   16    601.1     90.6     264.5
+   u_miss_table/g_entry[5].u_entry_gate/u_icg                    90    526.7    144.8     265.6
+   u_miss_table/g_queue[0].u_entry_gate/u_icg                   312    517.6    155.0     266.4
+   u_fill_queue/g_header[117].u_word_gate/u_icg                  16    585.8     88.3     268.0
+   u_fill_queue/g_header[79].u_word_gate/u_icg                   16    599.6     88.3     268.1
+   u_fill_queue/g_header[119].u_word_gate/u_icg                  16    585.9     87.7     268.5
+   u_fill_queue/g_header[78].u_word_gate/u_icg                   16    599.6     94.4     270.5
+   u_fill_queue/g_header[123].u_word_gate/u_icg                  16    590.6     90.5     270.6
+   u_fill_queue/g_header[31].u_word_gate/u_icg                   16    595.1     88.8     270.6
+   u_fill_queue/g_header[125].u_word_gate/u_icg                  16    585.7     87.4     270.7
+   u_fill_queue/g_header[113].u_word_gate/u_icg                  16    590.8     90.2     270.8
+   u_miss_table/u_history0_gate/u_icg                            71    557.5    132.6     270.8
+   u_miss_table/g_entry[4].u_entry_gate/u_icg                    90    554.8    145.7     271.3
+   u_fill_queue/g_header[94].u_word_gate/u_icg                   16    601.2     92.6     271.7
+   u_miss_table/g_queue[2].u_entry_gate/u_icg                   312    518.1    154.9     271.9
+   u_miss_table/g_entry[13].u_entry_gate/u_icg                   90    554.0    145.5     272.6
+   u_fill_queue/g_header[95].u_word_gate/u_icg                   16    601.2     91.2     272.7
+   u_fill_queue/g_header[115].u_word_gate/u_icg                  16    594.1     90.9     273.0
+   u_miss_table/g_entry[14].u_entry_gate/u_icg                   90    553.9    145.1     275.8
+   u_miss_table/g_queue[1].u_entry_gate/u_icg                   312    520.2    159.4     275.9
+   u_fill_queue/g_header[28].u_word_gate/u_icg                   16    596.0     89.2     276.6
+   u_miss_table/g_entry[12].u_entry_gate/u_icg                   90    554.3    147.1     277.0
+   u_fill_queue/g_header[14].u_word_gate/u_icg                   16    594.8     88.2     279.4
+   u_fill_queue/g_header[39].u_word_gate/u_icg                   16    588.3     88.5     280.3
+   u_fill_queue/g_header[55].u_word_gate/u_icg                   16    591.5     93.0     280.8
+   u_miss_table/g_entry[20].u_entry_gate/u_icg                   90    582.6    145.5     281.6
+   u_miss_table/g_entry[23].u_entry_gate/u_icg                   90    582.2    143.0     281.7
+   u_fill_queue/g_header[30].u_word_gate/u_icg                   16    596.0     87.9     285.5
+   u_fill_queue/g_header[103].u_word_gate/u_icg                  16    593.5     88.6     286.0
+   u_fill_queue/g_header[63].u_word_gate/u_icg                   16    615.6     86.4     286.2
+   u_fill_queue/g_header[60].u_word_gate/u_icg                   16    616.1     88.0     287.2
+   u_fill_queue/g_header[81].u_word_gate/u_icg                   16    568.6     84.6     287.8
+   u_fill_queue/g_header[87].u_word_gate/u_icg                   16    601.1     91.7     288.3
+   u_fill_queue/g_header[71].u_word_gate/u_icg                   16    600.9     88.9     288.5
+   u_fill_queue/g_header[23].u_word_gate/u_icg                   16    595.8     88.2     290.6
+   u_fill_queue/g_header[83].u_word_gate/u_icg                   16    568.6     85.1     291.2
+   u_fill_queue/g_header[7].u_word_gate/u_icg                    16    595.0     86.3     291.3
+   u_fill_queue/g_header[109].u_word_gate/u_icg                  16    570.6     82.3     291.9
+   u_fill_queue/g_header[121].u_word_gate/u_icg                  16    615.5     86.7     294.1
+   u_fill_queue/g_header[51].u_word_gate/u_icg                   16    571.9     85.3     294.6
+   u_fill_queue/g_header[62].u_word_gate/u_icg                   16    616.3     87.2     294.9
+   u_fill_queue/g_header[37].u_word_gate/u_icg                   16    588.0     86.1     295.9
+   u_fill_queue/g_header[124].u_word_gate/u_icg                  16    615.7     86.0     296.5
+   u_miss_table/g_entry[22].u_entry_gate/u_icg                   90    582.5    142.8     297.1
+   u_fill_queue/g_header[35].u_word_gate/u_icg                   16    586.5     88.5     299.2
+   u_fill_queue/g_header[110].u_word_gate/u_icg                  16    571.2     83.8     302.2
+   u_fill_queue/g_header[45].u_word_gate/u_icg                   16    588.4     89.4     302.9
+   u_fill_queue/g_header[53].u_word_gate/u_icg                   16    585.9     91.6     302.9
+   u_fill_queue/g_header[59].u_word_gate/u_icg                   16    571.1     84.8     303.4
+   u_steer/g_pair[1].u_lkp_gate/u_icg                           337    525.1    137.4     303.7
+   u_fill_queue/g_header[47].u_word_gate/u_icg                   16    588.7     88.8     304.4
+   u_fill_queue/g_header[33].u_word_gate/u_icg                   16    587.7     85.9     305.2
+   u_fill_queue/g_header[21].u_word_gate/u_icg                   16    596.0     88.6     306.8
+   u_fill_queue/g_header[3].u_word_gate/u_icg                    16    596.4     87.7     306.9
+   u_fill_queue/g_header[5].u_word_gate/u_icg                    16    595.1     88.5     307.3
+   u_fill_queue/g_header[97].u_word_gate/u_icg                   16    591.3     91.2     307.4
+   u_fill_queue/g_header[126].u_word_gate/u_icg                  16    615.8     87.0     307.7
+   u_fill_queue/g_header[101].u_word_gate/u_icg                  16    593.5     88.3     308.5
+   u_fill_queue/g_header[108].u_word_gate/u_icg                  16    593.4     87.5     309.1
+   u_fill_queue/g_header[29].u_word_gate/u_icg                   16    595.4     87.7     309.1
+   u_fill_queue/g_header[111].u_word_gate/u_icg                  16    593.7     89.7     309.7
+   u_fill_queue/g_header[99].u_word_gate/u_icg                   16    591.4     90.2     309.8
+   u_fill_queue/g_header[8].u_word_gate/u_icg                    16    596.9     87.7     310.0
+   u_fill_queue/g_header[12].u_word_gate/u_icg                   16    594.9     88.3     310.1
+   u_fill_queue/g_header[85].u_word_gate/u_icg                   16    601.1     90.9     310.9
+   u_fill_queue/g_header[67].u_word_gate/u_icg                   16    596.3     90.7     311.1
+   u_fill_queue/g_header[27].u_word_gate/u_icg                   16    591.1     89.0     311.3
+   u_fill_queue/g_header[69].u_word_gate/u_icg                   16    601.0     89.8     311.3
+   u_fill_queue/g_header[77].u_word_gate/u_icg                   16    599.9     88.9     311.4
+   u_fill_queue/g_header[49].u_word_gate/u_icg                   16    591.6     92.3     312.4
+   u_fill_queue/g_header[13].u_word_gate/u_icg                   16    594.9     88.9     313.4
+   u_fill_queue/g_pair[1].u_half_gate/u_icg                     129    517.9    149.8     313.7
+   u_fill_queue/g_header[1].u_word_gate/u_icg                    16    596.3     87.9     314.5
+   u_fill_queue/g_header[15].u_word_gate/u_icg                   16    595.0     87.7     314.8
+   u_fill_queue/g_header[26].u_word_gate/u_icg                   16    590.9     88.9     315.3
+   u_fill_queue/g_header[41].u_word_gate/u_icg                   16    586.1     89.2     316.1
+   u_fill_queue/g_header[104].u_word_gate/u_icg                  16    591.7     90.8     316.8
+   u_fill_queue/g_header[17].u_word_gate/u_icg                   16    608.5     88.5     317.0
+   u_fill_queue/g_header[43].u_word_gate/u_icg                   16    583.7     88.4     317.7
+   u_fill_queue/g_header[93].u_word_gate/u_icg                   16    601.3     91.2     317.7
+   u_fill_queue/g_header[19].u_word_gate/u_icg                   16    608.5     89.0     317.8
+   u_fill_queue/g_header[10].u_word_gate/u_icg                   16    608.8     89.3     319.1
+   u_fill_queue/g_header[105].u_word_gate/u_icg                  16    593.1     90.7     319.5
+   u_fill_queue/g_header[107].u_word_gate/u_icg                  16    593.0     91.0     320.0
+   u_fill_queue/g_header[106].u_word_gate/u_icg                  16    594.3     90.5     320.9
+   u_fill_queue/g_header[40].u_word_gate/u_icg                   16    586.6     89.9     323.0
+   u_fill_queue/u_input_gate/u_icg                               80    544.1    115.1     323.0
+   u_fill_queue/g_header[9].u_word_gate/u_icg                    16    597.0     87.3     323.8
+   u_fill_queue/g_header[42].u_word_gate/u_icg                   16    586.5     89.0     325.0
+   u_fill_queue/g_header[75].u_word_gate/u_icg                   16    598.6     88.4     326.3
+   u_fill_queue/g_header[61].u_word_gate/u_icg                   16    617.6     85.7     328.2
+   u_fill_queue/g_header[25].u_word_gate/u_icg                   16    608.2     88.3     331.9
+   u_fill_queue/g_header[24].u_word_gate/u_icg                   16    608.1     88.8     333.1
+   u_fill_queue/g_header[122].u_word_gate/u_icg                  16    590.9     90.3     334.2
+   u_fill_queue/g_header[120].u_word_gate/u_icg                  16    590.8     90.5     336.1
+   u_fill_queue/g_header[11].u_word_gate/u_icg                   16    608.7     88.2     337.2
+   u_fill_queue/g_header[58].u_word_gate/u_icg                   16    615.6     84.8     341.7
+   u_rsp_arb/u_port_gate/u_icg                                   80    605.2    101.0     342.4
+   u_fill_queue/g_header[65].u_word_gate/u_icg                   16    631.5     84.7     343.0
+   u_fill_queue/g_header[57].u_word_gate/u_icg                   16    615.7     85.5     343.6
+   u_fill_queue/g_header[74].u_word_gate/u_icg                   16    624.5     92.5     348.2
+   u_inv_in/g_copy[1].u_gate/u_icg                              125    544.9    169.1     349.2
+   u_fill_queue/g_header[56].u_word_gate/u_icg                   16    616.0     84.1     349.3
+   u_fill_queue/g_header[72].u_word_gate/u_icg                   16    624.5     94.5     350.6
+   u_fill_queue/g_header[91].u_word_gate/u_icg                   16    623.7     91.4     350.8
+   u_fill_queue/g_header[90].u_word_gate/u_icg                   16    623.6     91.5     351.8
+   u_fill_queue/g_header[73].u_word_gate/u_icg                   16    624.5     91.3     352.1
+   u_fill_queue/g_header[88].u_word_gate/u_icg                   16    623.8     90.7     352.7
+   u_fill_queue/g_header[89].u_word_gate/u_icg                   16    623.8     92.0     354.3
+   u_fill_queue/g_pair[0].u_half_gate/u_icg                     129    531.9    146.7     357.5
+   u_rsp_arb/g_channel[1].u_channel/u_next_gate/u_icg            80    563.3     95.6     361.9
+   u_fill_queue/u_upper_gate/u_icg                              128    529.4    149.0     369.6
+   u_rsp_arb/g_channel[2].u_channel/g_distance.u_distance_gate/u_icg    80    592.7     95.4     374.4
+   u_rsp_arb/g_channel[3].u_channel/g_distance.u_distance_gate/u_icg    80    606.9     96.6     374.4
+   u_rsp_arb/g_channel[0].u_channel/u_next_gate/u_icg            80    586.8     92.8     374.9
+   u_rsp_arb/g_channel[0].u_channel/u_head_gate/u_icg            80    586.6     91.5     376.1
+   u_fill_queue/g_pair[0].u_header_gate/u_icg                   148    554.9    142.6     381.9
+   u_rsp_arb/g_channel[1].u_channel/u_head_gate/u_icg            80    605.1    100.5     392.4
+   u_inv_in/g_copy[2].u_gate/u_icg                              125    589.7    149.5     396.5
+   u_inv_in/g_copy[3].u_gate/u_icg                              125    589.7    154.0     396.5
+   u_inv_in/g_copy[4].u_gate/u_icg                              125    590.0    154.6     396.9
+   u_inv_in/g_copy[0].u_gate/u_icg                              125    590.1    152.4     397.0
+   u_inv_in/g_skid[1].u_slot_gate/u_icg                          71    522.7    135.9     398.0
+   u_inv_in/g_skid[0].u_slot_gate/u_icg                          71    522.8    136.6     398.4
+   u_lkp_in/g_skid[1].u_slot_gate/u_icg                         339    504.4    148.9     412.9
+   u_rsp_arb/g_channel[2].u_channel/u_head_gate/u_icg            80    564.2    108.7     415.1
+   u_fill_queue/g_pair[1].u_header_gate/u_icg                   148    485.4    178.4     417.3
+   u_lkp_in/g_skid[0].u_slot_gate/u_icg                         339    525.4    148.0     435.0
+   u_rsp_arb/g_channel[2].u_channel/u_next_gate/u_icg            80    592.4     98.0     473.6
+   u_rsp_arb/g_channel[3].u_channel/u_next_gate/u_icg            80    577.5     97.5     476.3
+   u_rsp_arb/g_channel[3].u_channel/u_head_gate/u_icg            80    606.0     97.4     505.7
+   u_ring_node/u_hold_gate/u_icg                                192    566.7    133.1     517.0
+   u_miss_table/u_history1_gate/u_icg                            71    531.1    137.1     522.5
+   u_ring_node/u_copy_gate/u_icg                                192    526.7    125.1    9596.0

@@ -42,21 +42,24 @@ top_grid_2 and top_route_7). No top of the current RTL has been judged, so
 no top or cross-hierarchy figure below is of the current design, and each
 names the run that made it.
 
-The top of the current RTL (run top_route_9, stages of commit 13fe130) got
-through its global route without overflow, with the flow's estimate at
--24.6 ps of setup (43 endpoints, the invalidation hash copies behind
-`inv_data`) and hold met. Its detailed route stalled at 23 markers in the
-channel between the bank rows and was stopped after nine passes, to free
-the machine for the bank of the new grid (`runs/top_route_9.rst`). Since then the flow has changed for the
-next top run, which has not run yet, and for the bank: the top's SRAM clocks
-move to the root of the register tree and the clock-gate balance takes up
-to three passes (tree trials on top_route_9's placement: hold met at the
-tree, hold buffers 5,328 to 3,580, setup -26.5 to -24.3 ps), and the bank
-gets an M5 pair over its SRAM clock buffers with its upper clock tree
-centred on M5 pairs (runs bank_grid_1 and bank_route_6). The top now has
-a scripted ECO stage (`make eco-top`, variant `eco`, which sign-off, the
-views and the own checks read) and `make ir-maps` draws the combined IR
-maps; neither has run on a routed top of the current RTL.
+The top of the current RTL was laid out again in run top_route_10
+(commit 8fba698) with one site of padding beside every cell and the tree
+builder's buffers limited to `BUFx12f` and below, which took its 1,592
+`BUFx24` off the tree and the crowding out of the miss table, where the
+detailed route of run top_route_9 had stalled. Its tree met setup and
+hold after its repair, and after its global route (no overflow) the flow's
+estimate was -1.2 ps of setup and -1.9 ps of hold at one scan link, against
+-24.6 ps of setup in top_route_9. Its 203 clock gates all have positive
+enable slack (least +55.9 ps) and its hold buffers number 3,194 (5,328 at
+top_route_9's tree). Its detailed route went down to 42 markers in six
+passes, 23 of them on the double-spaced root nets of gated clock trees in
+the miss table, and was stopped, since the route writes its database only
+at its end. Commit 9f84515 keeps that rule on the clock trunk only and caps
+the route at ten passes, and commit daf1b80 lets the ECO stage route the
+nets at any remaining markers again; the route stage was started again
+with them and had not finished when this session's runs ended
+(`runs/top_route_10.rst`). The top's ECO stage, sign-off and the checks
+across the hierarchy have therefore not run on it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -74,7 +77,7 @@ maps; neither has run on a routed top of the current RTL.
 | bank power on the virus window at TT | .. | 53.78 mW | bank_eco_2 |
 | top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | signoff_1 |
 | top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | signoff_1 (`make own-checks-top`) |
-| top setup and hold (`signoff`, bank views) | no violation | setup -88.7 ps (SS), hold -9.2 ps (FF); the flow's estimate at global route -12.4 ps of setup and +7.1 ps of hold in run top_route_6 | signoff_1; top_route_6 |
+| top setup and hold (`signoff`, bank views) | no violation | setup -88.7 ps (SS), hold -9.2 ps (FF); the flow's estimate at global route -1.2 ps of setup and -1.9 ps of hold in run top_route_10 | signoff_1; top_route_10 |
 | flat timing across the hierarchy | no violation | setup -77.2 ps (SS), hold -69.2 ps (SS) and -46.9 ps (FF) | signoff_1 (`make flat-timing`) |
 | clock skew across the hierarchy | 100 ps | 211.1 ps at SS | signoff_1 (`make clock-skew`) |
 | top clock slew (TT) | 60 ps | 118.5 ps (47 pins); 29.8 ps at SS in the flow's estimate of the new tree steps on signoff_1's placement | signoff_1; top_route_4 record |
@@ -92,16 +95,21 @@ maps; neither has run on a routed top of the current RTL.
 - No routed top of the current RTL has been judged, so every top and
   cross-hierarchy figure above is that of run signoff_1 or a flow estimate.
   The list of misses with their figures is `signoff/pending`.
-- Top setup in the flow's estimate of run top_route_9 (-24.6 ps after the
-  global route, TNS -535 ps): the invalidation hash copies behind
-  `inv_data` (85 of the failing paths, their gated clock 27 ps ahead of the
-  mean of the top's registers, which the port budget counts from) and the
-  lookup port's bank hash behind `lkp_data`. The gate balance's further
-  passes take the first class on at the next tree.
-- The detailed route of run top_route_9 went down from 33,359 markers to
-  23 in nine passes and then stalled in the channel between the bank rows
-  (x about 145 um, y about 152 um) and at `u_bank1`'s corner, and was
-  stopped in its tenth pass without a database.
+- The top of run top_route_10 has no routed database yet: its first
+  detailed route stopped at 42 markers after six passes, and the second,
+  with the double-spaced rule on the clock trunk only and a cap of ten
+  passes, was cut off with this session's runs. The top's ECO stage, which
+  also routes again the nets at any remaining markers, has not run on a
+  routed top.
+- Top hold after the global route of run top_route_10: -1.9 ps at one scan
+  link into the fill queue (`u_fill_queue/upper_half[118]`, SI), which the
+  global route's repair did not finish (RSZ-0064); the ECO stage aims 10 ps
+  past it.
+- Hold buffers of run top_route_10 by class (its record, section 4): 3,194
+  in all, 1,243 from input ports, 1,067 at the spine SRAMs' write inputs,
+  626 between top registers and 258 on scan links. The input-port class,
+  whose minimum input delay of 0 counts from the mean clock arrival, is the
+  largest.
 - Top static IR: the flow's grid re-solves to 1.18% and 1.14% (share
   1.3%); sign-off on a layout built with it has not run.
 - Combined drop at clock cells: the signed bank's worst clock cell reads
@@ -123,22 +131,6 @@ maps; neither has run on a routed top of the current RTL.
 - The SRAM powers that sign-off adds are those of an access in every cycle
   (108 mW for the block), while the virus reaches 0.31 to 1.0 accesses a
   cycle per array: the IR load is overstated there, on the safe side.
-- The top's ECO stage (`make eco-top`) is written on the bank's, whose
-  repair and re-route steps it shares, but has not run on a routed top.
-- The tree builder balances the top's register tree against its tree of
-  clock gates and bank pins with `BUFx24_ASAP7_75t_L` delay buffers (132 on
-  `clk` in run top_route_8, up to ten in series to the miss table's
-  entries), which cost clock power and insertion delay, and one of them was
-  the top's worst clock cell in the re-solved drop of run top_route_7. The
-  flow's own steps then delay the bank pins to the raised mean again. The top's mean register arrival moved
-  from 632 to 696 and 661 ps between runs top_route_6, 7 and 8.
-- Hold buffers at the top's tree by class (run top_route_9, section 4):
-  5,328 with the SRAM clocks a level up (2,686 at the spine SRAMs' write
-  inputs, 1,794 from input ports, 544 between top registers, 304 on scan
-  links), 3,580 with the SRAM clocks at the register tree's root. The input
-  port class, whose minimum input delay of 0 counts from the mean clock
-  arrival, is now the largest. The bank's tree took 6,261 (run
-  bank_route_5) and 5,985 on the tree stage of run bank_grid_1.
 
 ## Repository
 
