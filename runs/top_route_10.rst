@@ -111,8 +111,8 @@ stage would only have written its database after its 64th.
 4 Clock gates and hold buffers
 ==============================
 
-The tree of this run (which section 5 keeps) was read on the global
-route's database with the placement estimate at SS: the project's
+The tree of this run (which section 5 keeps) was read on the first start's global
+route database with the placement estimate at SS: the project's
 ``scripts/clock_gate_report.tcl`` lists 203 clock gates of the top with
 11,171 registers behind them, every one with a positive enable slack, the
 least +55.9 ps (``u_lkp_in/u_port_gate``, 328 registers). The subtree
@@ -139,10 +139,42 @@ scan links                  258        215
 Commit 9f84515 keeps the double-spaced rule on the 36 nets of the clock
 trunk and the delay chains (``clk``, ``clk_regs``, ``ring_clk`` and their
 first levels, the partition delay chains) and takes it off the 408 nets
-behind clock gates, and stops the detailed route after ten passes, so that
-the route stage writes its database and any markers left go to the ECO
-stage's re-route of their nets (commit daf1b80). The route stage was
-started again from this run's tree at 14 threads.
+behind clock gates, and stopped the detailed route after ten passes, so
+that the route stage writes its database and any markers left go to the
+ECO stage's re-route of their nets (commit daf1b80). The route stage was
+started again from this run's tree. Its global route (12 threads) ended
+without overflow at 38.3% of the resources, with the flow's estimate at
+-1.5 ps of setup (TNS -1.8 ps) and hold met (the repair ended at its 8 ps
+margin with 3 more hold buffers):
+
+.. code-block:: text
+
+   route_pre: 36 nets keep a non-default rule, 408 behind clock gates lose it
+   Total          3716830       1422848           38.28%             0 /  0 /  0
+
+Ten passes would have ended after this session's six hours, and a route
+cut off writes nothing, so the route was stopped as its detailed route
+began and commit a9f0065 sets the route's end iteration to 5. The detailed
+route and the rest of the route stage (``do-5_2_route do-5_3_fillcell
+do-5_route``, ORFS's own targets, with the committed settings) then ran at
+14 threads from the same global route, and the stage's stamp was written
+for the committed settings afterwards. The detailed route ended without a
+marker:
+
+========  =======  =======  =======  =======  =======  =======
+pass      1        2        3        4        5        6
+========  =======  =======  =======  =======  =======  =======
+markers   27,855   5,197    4,131    275      15       0
+minutes   12.3     14.3     11.3     6.9      1.7      0.1
+========  =======  =======  =======  =======  =======  =======
+
+It took 46 min 40 s (30.5 GB at its peak), against 2 h 31 min for six
+passes and 42 markers in the first start, with 822,677 um of wire and
+652,444 vias. The late passes of 10 to 30 minutes, which ran on few
+threads in run top_route_9 and in the first start, did not recur; the
+markers that they had worked on lay mostly on the double-spaced gated
+clock roots (section 3). Every pass was also shorter from the first on,
+which the rule's removal alone does not show to be its cause.
 
 Appendix: clock gates of the top
 ================================

@@ -189,12 +189,14 @@ export PRE_GLOBAL_ROUTE_TCL         = $(DESIGN_DIR)/route_pre.tcl
 export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
 export GLOBAL_ROUTE_ARGS           = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
-# The detailed route stops after five passes. They took run top_route_10
-# to 49 markers in 126 minutes, each pass after them took 10 to 15 minutes
-# for a few markers (top_route_9: 23 after nine passes, 4 h 15 min without a
-# database), and a route stopped by hand writes nothing. Markers left after
-# the fifth pass go to the ECO stage, which routes their nets again from
-# new guides.
+# The detailed route ends at its iteration 5, after six passes. With the
+# double-spaced rule on every gated tree, the first five passes took run
+# top_route_10 to 49 markers in 126 minutes and each pass after them 10 to
+# 15 minutes for a few markers (top_route_9: 23 after nine passes, 4 h
+# 15 min without a database), and a route stopped by hand writes nothing.
+# With the rule on the trunk only, the six passes ended without a marker in
+# 47 minutes. Markers left after the last pass go to the ECO stage, which
+# routes their nets again from new guides.
 export DETAILED_ROUTE_END_ITERATION = 5
 
 # -----------------------------------------------------------------------------
