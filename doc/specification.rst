@@ -765,7 +765,9 @@ passed 0.6 after the tree instead of 82, the fullest at 0.73 (run
 top_route_10, section 1, trial B). Only the clock trunk keeps the tree
 builder's double-spaced rule: the root nets of the entries' gated trees,
 each spanning about 70 um of that region, carried most of the markers
-left after six passes of run top_route_10's first detailed route.
+left after six passes of run top_route_10's first detailed route. With
+the rule on the trunk alone, its second detailed route ended without a
+marker after six passes, in 47 minutes at 14 threads.
 
 8.6 Channel between the rows
 ----------------------------

@@ -51,15 +51,15 @@ hold after its repair, and after its global route (no overflow) the flow's
 estimate was -1.2 ps of setup and -1.9 ps of hold at one scan link, against
 -24.6 ps of setup in top_route_9. Its 203 clock gates all have positive
 enable slack (least +55.9 ps) and its hold buffers number 3,194 (5,328 at
-top_route_9's tree). Its detailed route went down to 42 markers in six
-passes, 23 of them on the double-spaced root nets of gated clock trees in
-the miss table, and was stopped, since the route writes its database only
-at its end. Commit 9f84515 keeps that rule on the clock trunk only and caps
-the route at ten passes, and commit daf1b80 lets the ECO stage route the
-nets at any remaining markers again; the route stage was started again
-with them and had not finished when this session's runs ended
-(`runs/top_route_10.rst`). The top's ECO stage, sign-off and the checks
-across the hierarchy have therefore not run on it.
+top_route_9's tree). Its first detailed route went down to 42 markers in six passes, 23 of
+them on the double-spaced root nets of gated clock trees in the miss
+table, and was stopped, since the route writes its database only at its
+end. Commit 9f84515 keeps that rule on the clock trunk only, and the route
+stage, started again from the same tree, ended without a marker after six
+passes in 47 minutes (`runs/top_route_10.rst`). Its finishing stage and
+the top's ECO stage (commit daf1b80, which would also route again the nets
+at any marker left) were running when this session's runs ended; the
+top's sign-off and the checks across the hierarchy have not run on it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -95,12 +95,10 @@ across the hierarchy have therefore not run on it.
 - No routed top of the current RTL has been judged, so every top and
   cross-hierarchy figure above is that of run signoff_1 or a flow estimate.
   The list of misses with their figures is `signoff/pending`.
-- The top of run top_route_10 has no routed database yet: its first
-  detailed route stopped at 42 markers after six passes, and the second,
-  with the double-spaced rule on the clock trunk only and a cap of ten
-  passes, was cut off with this session's runs. The top's ECO stage, which
-  also routes again the nets at any remaining markers, has not run on a
-  routed top.
+- The top of run top_route_10 is routed without a marker, but its
+  finishing stage, its ECO stage, its sign-off and the checks across the
+  hierarchy (flat timing, skew, combined IR, IR maps, scan shift, own
+  checks, views) have not run to their end on it.
 - Top hold after the global route of run top_route_10: -1.9 ps at one scan
   link into the fill queue (`u_fill_queue/upper_half[118]`, SI), which the
   global route's repair did not finish (RSZ-0064); the ECO stage aims 10 ps
