@@ -286,6 +286,14 @@ image-top: place-top
 	  IMAGE_PNG=$(abspath $(top_WORK))/dnlc_top_place.png \
 	  $(call run_script,top,scripts/layout_image.tcl)
 
+# The routed top of the README, reduced to 600 pixels and 64 colours
+.PHONY: image-top-route
+image-top-route: route-top
+	IMAGE_ODB=$(top_VIEWS)/5_route.odb \
+	  IMAGE_PNG=$(abspath $(top_WORK))/dnlc_top_route.png \
+	  $(call run_script,top,scripts/layout_image.tcl)
+	convert $(top_WORK)/dnlc_top_route.png -resize 600x -colors 64 doc/images/dnlc_top_route.png
+
 .PHONY: clean-bank clean-top
 clean-bank:
 	rm -rf $(bank_WORK)

@@ -9,11 +9,13 @@ hardened bank partition `dnlc_bank` (six SRAMs each) and two SRAMs of its own.
 
 ![Routed top](doc/images/dnlc_top_route.png)
 
-The picture shows the routed `dnlc_top` of run signoff_1: the four bank
-partitions two by two, drawn as their abstracts, each with its pin edge to
-the 72 um spine, the top's wiring in the spine, with the miss name store and
-the fill queue at its south end, and the channel between the bank rows that
-carries the ring and scan wires from the east edge.
+The picture shows the routed `dnlc_top` of run top_route_10 (its route
+stage, without a marker, before the finishing and ECO stages): the four
+bank partitions two by two, drawn as their abstracts, each with its pin
+edge to the 72 um spine, the top's wiring in the spine, with the miss name
+store and the fill queue at its south end, and the channel between the
+bank rows that carries the ring and scan wires from the east edge. It is
+made by `make -f flow/flow.mk image-top-route`.
 `doc/images/dnlc_top_route_3_congestion.png` is the global-route congestion
 map of the same run, and `doc/images/dnlc_bank_route.png` the routed bank of
 run bank_route_3. The layout pictures were made by
