@@ -176,6 +176,32 @@ markers that they had worked on lay mostly on the double-spaced gated
 clock roots (section 3). Every pass was also shorter from the first on,
 which the rule's removal alone does not show to be its cause.
 
+6 Finishing, and the ECO stage not yet run
+==========================================
+
+``make -f flow/flow.mk finish-top`` (14 threads) then wrote the top's
+fill, final report, SPEF and merged GDS in 10 minutes. The final report,
+on the finishing stage's own extraction at SS, reads:
+
+.. code-block:: text
+
+   worst slack max -30.73   (u_miss_table/bank_miss_ready[1] to u_miss_table/assembly_sig[15])
+   tns max -262.08
+   -18.39 slack (VIOLATED)  (inv_data[267] to u_inv_in/g_copy[4].key[11])
+   max slew violation count 13
+   max cap violation count 0
+
+so setup read 29 ps worse than the global route's estimate, and the ECO
+stage has its work. ``make eco-top`` was started next, but the Routing
+section of the top's configuration had changed in its comment after the
+route ran (commit 293d05d), so make started the route stage again, and a
+second route stage started by the picture's target ran beside it; the
+first stopped in its global route on the other's log file and the second
+was stopped by hand before its detailed route wrote anything. The route's
+database and the finishing stage's results are those of the runs above, and
+the stamps of the route and finishing stages were written again for the
+committed settings. The ECO stage did not run in this session.
+
 Appendix: clock gates of the top
 ================================
 
