@@ -58,10 +58,12 @@ them on the double-spaced root nets of gated clock trees in the miss
 table, and was stopped, since the route writes its database only at its
 end. Commit 9f84515 keeps that rule on the clock trunk only, and the route
 stage, started again from the same tree, ended without a marker after six
-passes in 47 minutes (`runs/top_route_10.rst`). Its finishing stage and
-the top's ECO stage (commit daf1b80, which would also route again the nets
-at any marker left) were running when this session's runs ended; the
-top's sign-off and the checks across the hierarchy have not run on it.
+passes in 47 minutes (`runs/top_route_10.rst`). Its finishing stage's
+report reads -30.7 ps of setup at SS (TNS -262 ps, the miss table's
+`bank_miss_ready` into its assembly registers and the invalidation hash
+copies) and 13 pins over the slew limit, which the top's ECO stage is
+there to repair; that stage has not run on it, so the top's sign-off and
+the checks across the hierarchy have not run on a repaired top.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -97,10 +99,11 @@ top's sign-off and the checks across the hierarchy have not run on it.
 - No routed top of the current RTL has been judged, so every top and
   cross-hierarchy figure above is that of run signoff_1 or a flow estimate.
   The list of misses with their figures is `signoff/pending`.
-- The top of run top_route_10 is routed without a marker, but its
-  finishing stage, its ECO stage, its sign-off and the checks across the
-  hierarchy (flat timing, skew, combined IR, IR maps, scan shift, own
-  checks, views) have not run to their end on it.
+- The top of run top_route_10 is routed without a marker and finished,
+  but its ECO stage, its full sign-off and the checks across the hierarchy
+  (flat timing, skew, combined IR, IR maps, scan shift, own checks, views)
+  have not run on it. Its finishing report reads -30.7 ps of setup at SS
+  and 13 slew pins over the limit.
 - Top hold after the global route of run top_route_10: -1.9 ps at one scan
   link into the fill queue (`u_fill_queue/upper_half[118]`, SI), which the
   global route's repair did not finish (RSZ-0064); the ECO stage aims 10 ps
