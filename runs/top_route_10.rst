@@ -202,6 +202,46 @@ database and the finishing stage's results are those of the runs above, and
 the stamps of the route and finishing stages were written again for the
 committed settings. The ECO stage did not run in this session.
 
+7 First sign-off read of the routed top
+=======================================
+
+``signoff run signoff/dnlc_top.toml -D variant=base --only
+placement,macros,grid,routing,parasitics,corners,slack,clocks,electrical
+-j 12 --out build/signoff/dnlc_top_read`` judged the finished top without
+its ECO stage, with the bank's timing views as given (not flat). Its
+verdict can only be SIGNOFF PARTIAL, and the groups left out (function,
+logic, power, IR, DRC, LVS and the project's) were not run. The groups
+that had ended when this record was written:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       15 of 15 items passed
+   OPEN  electrical   9 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      11 of 11 items passed
+   OPEN  slack        28 of 36 items passed
+   PASS  routing      6 of 6 items passed
+
+   fail setup/func/SS: -0.030732 ns, u_miss_table/bank_miss_ready[1]$_SDFF_PN0_/QN to
+        u_miss_table/assembly_sig[15]$_DFF_P_/D; 13 of 26790 endpoints miss, by 0.1284 ns in all
+   fail output_setup/func/SS: -0.003099 ns, u_miss_table/read_pointer[1]$_SDFFE_PN0P_/QN to
+        miss_data[308]; 8 of 438 endpoints miss
+   fail hold/func/SS: -0.012279 ns, inv_data[267] to u_inv_in/g_copy[4].key[11]$_DFF_P_/D; 3 miss
+   fail hold/func/FF: -0.005395 ns, the same path; 18 of 26723 endpoints miss, by 0.03855 ns in all
+   fail slew/func/SS: 13 pins over; worst scan_out_buffer_16/Y 0.3494 ns (at most 0.32)
+   fail slew/func/FF: 32 pins over; worst u_miss_table/_16739_/A 0.3303 ns (at most 0.32)
+
+The modes ``shift`` read the same hold and slew misses. Sign-off's setup
+equals the finishing report's (-30.73 ps), so the flow's extraction of the
+top agrees with sign-off's on that path. The classes for the ECO stage are
+therefore: setup on the miss table's assembly registers behind
+``bank_miss_ready`` and on ``miss_data`` from the read pointer, hold on the
+invalidation hash copies' input paths from ``inv_data``, and slew on 13 to
+32 pins. The ECO stage's margins (setup and hold 10 ps, slew 5%) cover
+them; it has not run.
+
 Appendix: clock gates of the top
 ================================
 

@@ -62,8 +62,14 @@ passes in 47 minutes (`runs/top_route_10.rst`). Its finishing stage's
 report reads -30.7 ps of setup at SS (TNS -262 ps, the miss table's
 `bank_miss_ready` into its assembly registers and the invalidation hash
 copies) and 13 pins over the slew limit, which the top's ECO stage is
-there to repair; that stage has not run on it, so the top's sign-off and
-the checks across the hierarchy have not run on a repaired top.
+there to repair; that stage has not run on it. A partial sign-off read of
+this top without its ECO (`--only` layout and timing groups, record
+section 7) passed placement, grid, macros, parasitics, corners and routing
+(no open, short or rule violation, top signals within M2 to M7) and read
+setup -30.7 ps at SS (13 endpoints), hold -12.3 ps at SS and -5.4 ps at FF
+(the invalidation hash copies' `inv_data` inputs, 18 endpoints at FF) and
+13 to 32 slew pins over the limit. The top's full sign-off and the checks
+across the hierarchy have not run.
 
 | target | limit | measured | run |
 |---|---|---|---|
