@@ -65,7 +65,7 @@ copies) and 13 pins over the slew limit, which the top's ECO stage is
 there to repair; that stage has not run on it. A partial sign-off read of
 this top without its ECO (`--only` layout and timing groups, record
 section 7) passed placement, grid, macros, parasitics, corners and routing
-(no open, short or rule violation, top signals within M2 to M7) and read
+(no open, short or rule violation) and read
 setup -30.7 ps at SS (13 endpoints), hold -12.3 ps at SS and -5.4 ps at FF
 (the invalidation hash copies' `inv_data` inputs, 18 endpoints at FF) and
 13 to 32 slew pins over the limit. The top's full sign-off and the checks
