@@ -223,7 +223,13 @@ that had ended when this record was written:
    PASS  corners      11 of 11 items passed
    OPEN  slack        28 of 36 items passed
    PASS  routing      6 of 6 items passed
+   OPEN  clocks       14 of 16 items passed
+   SIGNOFF PARTIAL dnlc_top (not signed off): 6 passed; open: slack, clocks, electrical
 
+   fail port_skew/func/SS/clk: 0.078137 ns (at most 0.0469), u_inv_in/g_copy[4].key[21]$_DFF_P_/CLK
+        at 0.6896, mean 0.6114; 500 of 2411 port registers over
+   fail port_skew/func/TT/clk: 0.053829 ns (at most 0.0469); 183 of 2411 port registers over
+   pass slew/func/TT: 59.494 ps (at most 60), u_miss_table/g_entry[5].generation[2]$_DFF_P_/CLK
    fail setup/func/SS: -0.030732 ns, u_miss_table/bank_miss_ready[1]$_SDFF_PN0_/QN to
         u_miss_table/assembly_sig[15]$_DFF_P_/D; 13 of 26790 endpoints miss, by 0.1284 ns in all
    fail output_setup/func/SS: -0.003099 ns, u_miss_table/read_pointer[1]$_SDFFE_PN0P_/QN to
@@ -241,6 +247,17 @@ therefore: setup on the miss table's assembly registers behind
 invalidation hash copies' input paths from ``inv_data``, and slew on 13 to
 32 pins. The ECO stage's margins (setup and hold 10 ps, slew 5%) cover
 them; it has not run.
+
+The clocks group adds a class that the ECO stage does not repair: port
+skew at ``clk``'s port registers, 78.1 ps at SS and 53.8 ps at TT against
+46.9 ps, with 500 of 2,411 port registers over at SS, the worst the
+invalidation port register's copy 4 (``u_inv_in/g_copy[4]``), clocked
+78 ps after the mean of 611.4 ps. The same copies hold the setup and hold
+misses from ``inv_data``, so their gated group's place in the tree is the
+next cause to read. The clock slew at TT is 59.5 ps against 60 ps, at a
+miss table entry register, with no margin left. Sign-off's figures: 53,368
+placed cells, 8,637 um2 of cells, 822,677 um of wire, clock latency 611.4 ps
+at SS.
 
 Appendix: clock gates of the top
 ================================

@@ -68,8 +68,11 @@ section 7) passed placement, grid, macros, parasitics, corners and routing
 (no open, short or rule violation) and read
 setup -30.7 ps at SS (13 endpoints), hold -12.3 ps at SS and -5.4 ps at FF
 (the invalidation hash copies' `inv_data` inputs, 18 endpoints at FF) and
-13 to 32 slew pins over the limit. The top's full sign-off and the checks
-across the hierarchy have not run.
+13 to 32 slew pins over the limit; its clocks group read port skew of
+78.1 ps at SS against 46.9 ps at the invalidation port register's copy 4,
+which the ECO stage does not repair, and clock slew of 59.5 ps at TT
+against 60 ps. The top's full sign-off and the checks across the
+hierarchy have not run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -110,10 +113,11 @@ across the hierarchy have not run.
   (flat timing, skew, combined IR, IR maps, scan shift, own checks, views)
   have not run on it. Its finishing report reads -30.7 ps of setup at SS
   and 13 slew pins over the limit.
-- Top hold after the global route of run top_route_10: -1.9 ps at one scan
-  link into the fill queue (`u_fill_queue/upper_half[118]`, SI), which the
-  global route's repair did not finish (RSZ-0064); the ECO stage aims 10 ps
-  past it.
+- Top port skew at `clk` in the partial read of run top_route_10: 78.1 ps
+  at SS against 46.9 ps, 500 of 2,411 port registers over, the worst at
+  the invalidation port register's copy 4 (`u_inv_in/g_copy[4]`), whose
+  inputs from `inv_data` also hold the top's hold misses; a tree-level
+  cause that the ECO stage does not reach.
 - Hold buffers of run top_route_10 by class (its record, section 4): 3,194
   in all, 1,243 from input ports, 1,067 at the spine SRAMs' write inputs,
   626 between top registers and 258 on scan links. The input-port class,
