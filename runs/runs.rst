@@ -37,6 +37,7 @@ top_route_9       dnlc_top   grt     -24.6       -535       6.5     0         (5
 bank_grid_1       dnlc_bank  grid    ..          ..         ..      0         ..     16,894 die        see its record
 bank_route_6      dnlc_bank  final   30.6        0          1.2     0         0      16,894 die        8e2beb0
 bank_eco_2        dnlc_bank  eco     31.4        0          1.8     0         0      16,894 die        1cf01ca
+top_route_10      dnlc_top   route   -30.7       -128.4     -12.3   0         0      94,917 die        8fba698, 9f84515
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
 For top_route_2 the WNS and hold are the flow's estimates after the repair
@@ -66,4 +67,7 @@ bank_route_5's sign-off database, and its overflow is that of a global
 route of the bank's tree stage with the chosen grid. bank_route_6 is judged by
 sign-off (SIGNOFF FAIL, electrical only: 0.5 ps of data slew on four pins).
 bank_eco_2 is the ECO of bank_route_6's routed bank and is signed (SIGNOFF
-PASS); its figures are sign-off's.
+PASS); its figures are sign-off's. The figures of top_route_10 are those of
+a partial sign-off read of its routed and finished top without its ECO
+stage (setup at SS, hold at SS, the worst corner), its overflow that of its
+second global route and its DRC count the detailed router's.
