@@ -40,9 +40,10 @@ committed since: the RTL of the miss, response, invalidation and fill ports
 (five changes after the freeze, specification section 13), scan-port
 exceptions, the top's clock steps, and a new bump plan and grid (re-solved
 to 1.18% of VDD and 1.14% of VSS against the top's share of 1.3%, runs
-top_grid_2 and top_route_7). No top of the current RTL has been judged, so
-no top or cross-hierarchy figure below is of the current design, and each
-names the run that made it.
+top_grid_2 and top_route_7). No top of the current RTL has a full
+`signoff` verdict, so a top or cross-hierarchy figure below is of the
+current design only where it names run top_route_10 (commits 8fba698 and
+9f84515, a partial sign-off read), and each names the run that made it.
 
 The top of the current RTL was laid out again in run top_route_10
 (commit 8fba698) with one site of padding beside every cell and the tree
@@ -90,7 +91,7 @@ hierarchy have not run.
 | bank power on the virus window at TT | .. | 53.78 mW | bank_eco_2 |
 | top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | signoff_1 |
 | top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | signoff_1 (`make own-checks-top`) |
-| top setup and hold (`signoff`, bank views) | no violation | setup -88.7 ps (SS), hold -9.2 ps (FF); the flow's estimate at global route -1.2 ps of setup and -1.9 ps of hold in run top_route_10 | signoff_1; top_route_10 |
+| top setup and hold (`signoff`, bank views) | no violation | setup -30.7 ps (SS), hold -12.3 ps (SS) and -5.4 ps (FF), before the top's ECO stage (partial read); -88.7 ps and -9.2 ps (FF) in signoff_1 | top_route_10; signoff_1 |
 | flat timing across the hierarchy | no violation | setup -77.2 ps (SS), hold -69.2 ps (SS) and -46.9 ps (FF) | signoff_1 (`make flat-timing`) |
 | clock skew across the hierarchy | 100 ps | 211.1 ps at SS | signoff_1 (`make clock-skew`) |
 | top clock slew (TT) | 60 ps | 118.5 ps (47 pins); 29.8 ps at SS in the flow's estimate of the new tree steps on signoff_1's placement | signoff_1; top_route_4 record |
