@@ -26,12 +26,13 @@ detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
 
-# Gated groups that the tree clocks early wait for the mean of the top's
-# registers, and then the banks' clock pins wait for it too, less the banks'
-# own insertion delay, so that the registers of both levels are clocked
-# together
+# Gated groups that the tree clocks late move up the tree, those that it
+# clocks early wait for the mean of the top's registers, and then the banks'
+# clock pins wait for it too, less the banks' own insertion delay, so that
+# the registers of both levels are clocked together
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+clock_lift_late_gates 15
 clock_balance_gates BUFx4f_ASAP7_75t_L 15
 clock_delay_partitions dnlc_bank clk $::env(BANK_VIEWS)/dnlc_bank_slow.lib BUFx4f_ASAP7_75t_L
 

@@ -340,3 +340,170 @@ proc clock_balance_gates {buffer_master tolerance {passes 3}} {
   puts [format "clock: %d buffers ahead of %d clock gates in %d passes (%.1f ps a buffer)" \
     $added [dict size $gates] [expr {min($pass, $passes)}] $step]
 }
+
+# Remove a tree buffer whose output net has no load left, and then its
+# driver in turn if that buffer was the driver's only load
+proc clock_prune_unloaded {net} {
+  set block [ord::get_db_block]
+  while {$net ne "NULL"} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""} {
+      return
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master]} {
+      return
+    }
+    set upper [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr ::clock_pruned
+    set net $upper
+  }
+}
+
+# Registers on the paths of the top's data ports: those that an input
+# reaches through logic alone, and those that reach an output so. Clock,
+# ring clock and scan ports aside.
+proc clock_port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$name in {clk ring_clk} || [string match scan_* $name] || $net eq "NULL"
+        || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set seen [dict create]
+    set todo [list $net]
+    while {[llength $todo]} {
+      set net [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      if {$input} {
+        set steps {}
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} {
+            lappend steps $iterm
+          }
+        }
+      } else {
+        set steps [$net getFirstOutput]
+        if {$steps eq "NULL"} {
+          continue
+        }
+      }
+      foreach iterm $steps {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] || [string match DFF* $master]} {
+          dict set registers [$inst getName] 1
+          continue
+        }
+        if {[[$inst getMaster] isBlock] || [string match ICG* $master]} {
+          continue
+        }
+        foreach next [$inst getITerms] {
+          set next_net [$next getNet]
+          if {$next_net eq "NULL" || [$next_net isSpecial]} {
+            continue
+          }
+          if {($input && [$next isOutputSignal]) || (!$input && [$next isInputSignal])} {
+            lappend todo $next_net
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# After the tree and with propagated clocks: the clock pin of every clock
+# gate of port registers whose registers are clocked more than the
+# tolerance after the mean of the top's registers moves one level up the
+# tree, to the net that drives its buffer, and again in the next pass while
+# the group stays late. The tree builder hung the gates of four of the
+# invalidation port's five key copies behind its own delay buffers, and with
+# their 125 registers each spread along the spine those registers were
+# clocked 67 to 78 ps after the mean at SS, against the 46.9 ps allowed to
+# port registers (run top_route_10). Their enables have over 390 ps of
+# slack, and a gate clocked earlier gives its enable that much less. Gates
+# of inner registers stay where the tree put them: lifting every late gate
+# (148 gates, 321 levels) started the setup repair 33 ps worse.
+proc clock_lift_late_gates {tolerance {passes 3}} {
+  set block [ord::get_db_block]
+  set ::clock_pruned 0
+  set lifted [dict create]
+  set target [clock_register_mean]
+  set ports [clock_port_registers]
+  puts "clock: [dict size $ports] port registers"
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set moves 0
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set gclk [[$inst findITerm GCLK] getNet]
+      if {$gclk eq "NULL"} {
+        continue
+      }
+      set registers [clock_net_registers $gclk]
+      set on_ports 0
+      foreach iterm $registers {
+        if {[dict exists $ports [[$iterm getInst] getName]]} {
+          incr on_ports
+        }
+      }
+      if {$on_ports == 0} {
+        continue
+      }
+      set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
+      if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne "clk"} {
+        continue
+      }
+      set sum 0.0
+      foreach iterm $registers {
+        set sum [expr {$sum + [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]}]
+      }
+      set late [expr {$sum / [llength $registers] - $target}]
+      if {$late <= $tolerance} {
+        continue
+      }
+      set clk [$inst findITerm CLK]
+      set net [$clk getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        puts [format "clock: %s %.1f ps after the mean, not behind a buffer" [$inst getName] $late]
+        continue
+      }
+      set upper [[[$driver getInst] findITerm A] getNet]
+      $clk disconnect
+      $clk connect $upper
+      clock_prune_unloaded $net
+      dict incr lifted [$inst getName]
+      incr moves
+      puts [format "clock: pass %d, %s (%d registers, %d on ports, %.1f ps after the mean %.1f ps) up to %s" \
+        $pass [$inst getName] [llength $registers] $on_ports $late $target [$upper getName]]
+    }
+    if {$moves == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "clock: %d clock gates of port registers lifted, %d levels in all, %d unloaded tree buffers removed, mean now %.1f ps" \
+    [dict size $lifted] [expr [join [concat 0 [dict values $lifted]] +]] $::clock_pruned [clock_register_mean]]
+}
