@@ -8,6 +8,11 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] .. lib eco.tcl]
+# The top sizes slew drivers by their output pins too, and in a faster
+# threshold voltage where none is larger (flow/lib/eco_slew.tcl)
+source [file join [file dirname [info script]] .. lib eco_slew.tcl]
+rename eco_upsize_slew_drivers {}
+interp alias {} eco_upsize_slew_drivers {} eco_size_slew_drivers
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
