@@ -259,6 +259,56 @@ miss table entry register, with no margin left. Sign-off's figures: 53,368
 placed cells, 8,637 um2 of cells, 822,677 um of wire, clock latency 611.4 ps
 at SS.
 
+8 The ECO stage, and sign-off reads of its result
+=================================================
+
+``make -f flow/flow.mk eco-top NUM_CORES=10`` then ran the top's ECO stage
+at commit f64df19 on the finished top, in 50 minutes. On the finishing
+stage's SPEF (both corners) it read -30.73 ps of setup and -16.81 ps of
+hold, with 29 and 18 endpoints failing, sized up 117 slew drivers, repaired
+setup on 145 endpoints and hold on 493 (both to a 10 ps margin), and ended
+its repair at +0.58 ps of setup and +10.02 ps of hold in its own estimate:
+486 cells added, 187 resized or moved, every other cell locked. Its first
+detailed route stopped on three pins without an access point
+(``u_miss_table/g_entry[10].key[17]`` and two more, scan enables); their
+nets' wires were dropped and the second route went 4,572, 406, 271, 20, 3,
+3 and 0 markers. The flow's final report on the result: setup +1.99 ps,
+TNS 0, and 9 slew pins over 320 ps, 7 of them scan-output port buffers
+(``scan_out_buffer_16/Y`` at 349.4 ps) whose only load is the port, and two
+buffers behind ``OA21x2`` cells of the R flavour, which has no larger
+size. The stage's slew sizing judged input pins only and stayed in one
+threshold voltage, so it missed both kinds (changed for the top by commit
+6b462e2).
+
+The result was copied to a folder of its own (variant ``eco10``) and read
+by sign-off while run top_route_11 was routed. A full run at ``-j 4`` was
+stopped by hand after 12 minutes, when it and the other run's detailed
+route left 6 GB of memory; by then it had passed placement, size, design,
+structure, grid, parasitics, corners, equivalence, power and LVS, and
+failed crossings on one item: 96 scan inputs, which the SDC of ``func``
+cuts for setup (scan_en held at 0) and sign-off therefore takes as
+asynchronous, reach the banks' ``scan_in`` pins without a listed scheme. A
+crossing entry of scheme ``other`` for those ports in ``func`` now gives
+that reason. Then ``--only slack,clocks,electrical,ir,parasitics,corners
+-j 2``:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.001729 ns, inv_data[261] to u_inv_in/g_copy[1].part[41]$_DFF_P_/D; 1 of 26790 endpoints miss
+   hold: +6.9 ps (all modes and corners passed)
+   fail slew/func/SS: 9 pins over; worst scan_out_buffer_16/Y 0.3494 ns, place7921/A 0.3387 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.079273 ns (at most 0.0469), u_inv_in/g_copy[4].key[21]$_DFF_P_/CLK
+        at 0.6917, mean 0.6124; 500 of 2411 port registers over
+   fail port_skew/func/TT/clk: 0.054603 ns; 205 of 2411 port registers over
+   ir: VDD 1.26%, VSS 1.19% (top share 1.3%), passed
+
+The one setup miss runs from ``inv_data[261]`` through a hold buffer
+(``hold15345``, 87 ps) that the hold repair put ahead of the port's fan-out
+to both the key registers (hold) and the byte-sum logic into the hash parts
+(setup). Sign-off's setup is 3.7 ps below the flow's final report. The
+static drop of the top, 6.85% in run signoff_1, is now within the top's
+share on the grid of runs top_grid_2 and top_route_7.
+
 Appendix: clock gates of the top
 ================================
 

@@ -33,3 +33,19 @@ reason = "request and acknowledge toggles of the ring node, each into a two-flop
 scheme = "qualified"
 from   = ["u_ring_node/control_hold", "u_ring_node/counter_hold"]
 reason = "held control word and counters, taken only once a toggle has passed its synchronizer"
+
+# ------------------------------------------------------------------------------
+# Scan inputs in func
+# ------------------------------------------------------------------------------
+
+# func holds scan_en at 0 by case analysis, so no scan flop takes its scan
+# input and no value from a scan_in port is captured; the SDC cuts their
+# setup for that reason, which makes them asynchronous here. They reach the
+# banks' scan_in pins, whose Liberty arcs are not conditioned on scan_en, so
+# the case cannot be seen through the bank. shift times them as data.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_bank*.scan_in"]
+modes  = ["func"]
+reason = "scan_in ports into the banks' scan chain heads; never captured in func, where scan_en is held at 0 (constraints of func, scan chain ends)"
