@@ -13,6 +13,17 @@ source [file join [file dirname [info script]] .. lib eco.tcl]
 source [file join [file dirname [info script]] .. lib eco_slew.tcl]
 rename eco_upsize_slew_drivers {}
 interp alias {} eco_upsize_slew_drivers {} eco_size_slew_drivers
+
+# The setup repair's buffer removal crashed the top's ECO stage (signal 11
+# in its slew estimate after removing a buffer, UnbufferMove, after 37
+# passes on run top_route_11), so the top's setup repairs skip that move.
+rename repair_timing dnlc_repair_timing
+proc repair_timing {args} {
+  if {"-setup" in $args && "-skip_buffer_removal" ni $args} {
+    lappend args -skip_buffer_removal
+  }
+  uplevel 1 [list dnlc_repair_timing {*}$args]
+}
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
