@@ -36,6 +36,12 @@ clock_lift_late_gates 15
 clock_balance_gates BUFx4f_ASAP7_75t_L 15
 clock_delay_partitions dnlc_bank clk $::env(BANK_VIEWS)/dnlc_bank_slow.lib BUFx4f_ASAP7_75t_L
 
+# The banks' ring_clk pins likewise wait for the mean of the top's ring_clk
+# registers. Undelayed, ring_clk spread over 203.5 ps across the hierarchy
+# at SS (own clock skew check on the ECO stage's result of run
+# top_route_10, limit 100 ps), the banks' ring registers at 376 to 460 ps.
+clock_delay_partitions dnlc_bank ring_clk $::env(BANK_VIEWS)/dnlc_bank_slow.lib BUFx4f_ASAP7_75t_L
+
 set ::clock_tree_built 1
 read_sdc $::env(DNLC_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -153,22 +153,11 @@ proc clock_delay_partitions {master_name pin_name liberty buffer_master} {
   }
   set insertion [expr {($early + $late) / 2.0}]
 
-  # Mean arrival at the top's own registers of the pin's clock
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    set ref [get_property [get_cells -of_objects $pin] ref_name]
-    if {![string match SDF* $ref] && ![string match DFF* $ref]} {
-      continue
-    }
-    if {[get_full_name [lindex [get_property $pin clocks] 0]] ne "clk"} {
-      continue
-    }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  set target [expr {$sum / $count}]
-  puts [format "clock: top registers at %.1f ps on average, partition insertion %.1f ps" $target $insertion]
+  # Mean arrival at the top's own registers of the pin's clock, which has
+  # the pin's name at the top
+  set target [clock_register_mean $pin_name]
+  puts [format "clock: top registers of %s at %.1f ps on average, partition insertion %.1f ps" \
+    $pin_name $target $insertion]
 
   set master [[ord::get_db] findMaster $buffer_master]
   set made 0
@@ -182,8 +171,9 @@ proc clock_delay_partitions {master_name pin_name liberty buffer_master} {
     set added 0
     while {$arrival + $insertion < $target - 5.0 && $added < 12} {
       set net [$iterm getNet]
-      set buffer [odb::dbInst_create $block $master [format "clkbuf_partition_%d" $made]]
-      set out [odb::dbNet_create $block [format "clknet_partition_%d" $made]]
+      set index [incr ::clock_partition_buffers]
+      set buffer [odb::dbInst_create $block $master [format "clkbuf_partition_%d" $index]]
+      set out [odb::dbNet_create $block [format "clknet_partition_%d" $index]]
       $out setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $out
@@ -203,8 +193,8 @@ proc clock_delay_partitions {master_name pin_name liberty buffer_master} {
   }
 }
 
-# Mean arrival at the top's own registers of clk, with propagated clocks
-proc clock_register_mean {} {
+# Mean arrival at the top's own registers of a clock, with propagated clocks
+proc clock_register_mean {{clock clk}} {
   set sum 0.0
   set count 0
   foreach pin [get_pins -hierarchical */CLK] {
@@ -212,13 +202,22 @@ proc clock_register_mean {} {
     if {![string match SDF* $ref] && ![string match DFF* $ref]} {
       continue
     }
-    if {[get_full_name [lindex [get_property $pin clocks] 0]] ne "clk"} {
+    if {[get_full_name [lindex [get_property $pin clocks] 0]] ne $clock} {
       continue
     }
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
     incr count
   }
   return [expr {$sum / $count}]
+}
+
+# Name of the one clock at an instance's clock pin, or "" if none or several
+proc clock_of_pin {inst pin_name} {
+  set clocks [get_property [get_pins "[$inst getName]/$pin_name"] clocks]
+  if {[llength $clocks] != 1} {
+    return ""
+  }
+  return [get_full_name [lindex $clocks 0]]
 }
 
 # Registers behind a clock net, through the tree's buffers and inverters
@@ -262,17 +261,24 @@ proc clock_insert_chain {iterm count master prefix} {
 
 # After the tree and with propagated clocks: buffers ahead of the clock pin
 # of every clock gate whose registers are clocked more than the tolerance
-# ahead of the mean of the top's registers. The tree builder clocked gated
-# groups up to 114 ps ahead of that mean (the miss port's queue in run
-# top_route_4), which costs their input paths as much, and a gate's enable
-# gains what its clock is delayed.
+# ahead of the mean of the top's registers of the gate's own clock. The
+# tree builder clocked gated groups up to 114 ps ahead of that mean (the
+# miss port's queue in run top_route_4), which costs their input paths as
+# much, and a gate's enable gains what its clock is delayed. Measured
+# against the mean of clk, the ring node's counter-copy gate on ring_clk
+# took 13 buffers and clocked its registers at 628 ps, 170 ps after the
+# ring node's other registers (run top_route_11).
 proc clock_balance_gates {buffer_master tolerance {passes 3}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set step 0.0
   set added 0
   set gates [dict create]
-  set target [clock_register_mean]
+  set targets [dict create]
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    dict set targets $name [clock_register_mean $name]
+  }
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set needs {}
     foreach inst [$block getInsts] {
@@ -284,14 +290,15 @@ proc clock_balance_gates {buffer_master tolerance {passes 3}} {
         continue
       }
       set registers [clock_net_registers $gclk]
-      if {$registers eq ""} {
+      set clock [clock_of_pin $inst CLK]
+      if {$registers eq "" || ![dict exists $targets $clock]} {
         continue
       }
       set sum 0.0
       foreach iterm $registers {
         set sum [expr {$sum + [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]}]
       }
-      set early [expr {$target - $sum / [llength $registers]}]
+      set early [expr {[dict get $targets $clock] - $sum / [llength $registers]}]
       if {$early > $tolerance} {
         lappend needs [list $inst $early]
       }
@@ -330,8 +337,8 @@ proc clock_balance_gates {buffer_master tolerance {passes 3}} {
     }
     detailed_placement
     estimate_parasitics -placement
-    puts [format "clock: pass %d, %d clock gates whose registers led %.1f ps by over %.0f ps, mean now %.1f ps" \
-      $pass [llength $needs] $target $tolerance [clock_register_mean]]
+    puts [format "clock: pass %d, %d clock gates whose registers led their clock's mean (clk %.1f ps) by over %.0f ps, mean now %.1f ps" \
+      $pass [llength $needs] [dict get $targets clk] $tolerance [clock_register_mean]]
   }
   if {$added == 0} {
     puts "clock: no clock gate's registers more than $tolerance ps ahead of the mean"
