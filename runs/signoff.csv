@@ -49,3 +49,53 @@ dnlc_bank,setup_slack_ns,0.031441
 dnlc_bank,synth_cells,27918
 dnlc_bank,timed_endpoints,35596
 dnlc_bank,wire_length_um,263004
+dnlc_top,bench_hit_latency_cycles,11
+dnlc_top,bench_lookups_per_kcycle,1000
+dnlc_top,bench_virus_bank0_issue_occupancy,0.625
+dnlc_top,bench_virus_bank0_way0_child_accesses_per_cycle,0.312
+dnlc_top,bench_virus_bank0_way0_name_accesses_per_cycle,0.625
+dnlc_top,bench_virus_bank0_way0_tag_accesses_per_cycle,0.687
+dnlc_top,bench_virus_bank0_way1_child_accesses_per_cycle,0.312
+dnlc_top,bench_virus_bank0_way1_name_accesses_per_cycle,0.625
+dnlc_top,bench_virus_bank0_way1_tag_accesses_per_cycle,0.687
+dnlc_top,bench_virus_bank1_issue_occupancy,0.625
+dnlc_top,bench_virus_bank1_way0_child_accesses_per_cycle,0.312
+dnlc_top,bench_virus_bank1_way0_name_accesses_per_cycle,0.625
+dnlc_top,bench_virus_bank1_way0_tag_accesses_per_cycle,0.688
+dnlc_top,bench_virus_bank1_way1_child_accesses_per_cycle,0.312
+dnlc_top,bench_virus_bank1_way1_name_accesses_per_cycle,0.625
+dnlc_top,bench_virus_bank1_way1_tag_accesses_per_cycle,0.688
+dnlc_top,bench_virus_bank2_issue_occupancy,0.625
+dnlc_top,bench_virus_bank2_way0_child_accesses_per_cycle,0.312
+dnlc_top,bench_virus_bank2_way0_name_accesses_per_cycle,0.625
+dnlc_top,bench_virus_bank2_way0_tag_accesses_per_cycle,0.687
+dnlc_top,bench_virus_bank2_way1_child_accesses_per_cycle,0.312
+dnlc_top,bench_virus_bank2_way1_name_accesses_per_cycle,0.625
+dnlc_top,bench_virus_bank2_way1_tag_accesses_per_cycle,0.687
+dnlc_top,bench_virus_bank3_issue_occupancy,0.625
+dnlc_top,bench_virus_bank3_way0_child_accesses_per_cycle,0.312
+dnlc_top,bench_virus_bank3_way0_name_accesses_per_cycle,0.625
+dnlc_top,bench_virus_bank3_way0_tag_accesses_per_cycle,0.687
+dnlc_top,bench_virus_bank3_way1_child_accesses_per_cycle,0.312
+dnlc_top,bench_virus_bank3_way1_name_accesses_per_cycle,0.625
+dnlc_top,bench_virus_bank3_way1_tag_accesses_per_cycle,0.687
+dnlc_top,bench_virus_end_ns,4205
+dnlc_top,bench_virus_fill_queue_accesses_per_cycle,1
+dnlc_top,bench_virus_fills_per_cycle,0.5
+dnlc_top,bench_virus_invalidations_per_cycle,0.999
+dnlc_top,bench_virus_lookups_per_cycle,0.999
+dnlc_top,bench_virus_name_store_accesses_per_cycle,1
+dnlc_top,bench_virus_start_ns,453
+dnlc_top,cell_area_um2,8655.62
+dnlc_top,core_area_um2,93553.5
+dnlc_top,die_area_um2,94917.2
+dnlc_top,excepted_endpoints,1052
+dnlc_top,exceptions,12
+dnlc_top,hold_slack_ns,-0.004962
+dnlc_top,max_delays_ns,0.938
+dnlc_top,period_ns,0.938
+dnlc_top,power_mw,273.068
+dnlc_top,setup_slack_ns,-0.03681
+dnlc_top,synth_cells,43608
+dnlc_top,timed_endpoints,54712
+dnlc_top,wire_length_um,821540
