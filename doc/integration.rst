@@ -74,9 +74,14 @@ slow view, 247.2 ps for this bank. Sign-off's mean at the bank's port
 registers is 55.3 ps later than that middle. It is measured on the bank
 alone, with the port's driving cell (``BUFx2_ASAP7_75t_R``) on the clock
 pin, while the views are written without it, and in the top the pin is
-driven by the top's own tree. Only the flat timing of a routed top shows
-the offset that remains, and it has not run on a top with this bank. ``ring_clk`` is not delayed, because
-the ring's paths between nodes have budgets of several nanoseconds.
+driven by the top's own tree. The flat timing of run top_route_11 (the
+top with this bank) puts the banks' ``clk`` registers at 550.0 to 713.8 ps
+at SS and the top's own at 522.1 to 741.0 ps. In run top_route_11 the
+banks' ``ring_clk`` pins were not delayed, and the ring's registers spread
+over 192.9 ps across the hierarchy at SS against the 100 ps allowed; since
+commit 67f526e the flow delays them the same way, to the mean of the top's
+``ring_clk`` registers, which a trial of the tree stage met with no buffer
+(run top_route_11, section 8). No routed top has that step yet.
 
 The bank's ``ring_clk`` arcs lie 16 to 47 ps below sign-off's mean at its
 ring port registers. The cause has not been traced, and neither figure is

@@ -894,6 +894,24 @@ builder's leaves and 29.8 ps after these steps. Copying the leaf buffer
 copies, made the legalizer move datapath cells far enough to add up to
 110 ps to input paths.
 
+Before that balance, every clock gate of port registers (registers that a
+data port reaches, or that reach one, through logic alone) whose registers
+are clocked more than 15 ps after the mean moves its clock pin one tree
+level up, to the net that drives its buffer, in up to three passes. The
+tree builder had hung four of the invalidation port's five key copies
+behind its own delay buffers, and their registers were clocked 67 to 78 ps
+after the mean at SS, against the 46.9 ps that sign-off allows a port
+register (run top_route_10); with the step, 8 gates moved by 12 levels and
+sign-off read 41.7 ps (run top_route_11). Gates of inner registers stay
+where the tree builder put them: lifting every late gate (148 gates) made
+the setup repair after the tree start 33 ps worse. The balance measures
+each gate against the mean of its own clock's registers, and the banks'
+``ring_clk`` pins are delayed to the mean of the top's ``ring_clk``
+registers as their ``clk`` pins are to that of ``clk`` (commit 67f526e);
+measured against ``clk``, the ring node's counter-copy gate had taken 13
+buffers and its registers were clocked 170 ps after the ring's others (run
+top_route_11).
+
 ``ring_clk`` enters at the east edge, crosses the channel to the spine and is
 distributed to the five ring nodes. It is asynchronous to ``clk``, and the
 crossings in the ring nodes are the only paths between the two clocks.

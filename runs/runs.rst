@@ -38,6 +38,8 @@ bank_grid_1       dnlc_bank  grid    ..          ..         ..      0         ..
 bank_route_6      dnlc_bank  final   30.6        0          1.2     0         0      16,894 die        8e2beb0
 bank_eco_2        dnlc_bank  eco     31.4        0          1.8     0         0      16,894 die        1cf01ca
 top_route_10      dnlc_top   route   -30.7       -128.4     -12.3   0         0      94,917 die        8fba698, 9f84515
+top_route_10 E    dnlc_top   eco     -1.7        -1.7       6.9     0         0      94,917 die        f64df19
+top_route_11      dnlc_top   final   -36.8       -305.1     -5.0    0         0      94,917 die        e1edb75, 67f526e
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
 For top_route_2 the WNS and hold are the flow's estimates after the repair
@@ -70,4 +72,10 @@ bank_eco_2 is the ECO of bank_route_6's routed bank and is signed (SIGNOFF
 PASS); its figures are sign-off's. The figures of top_route_10 are those of
 a partial sign-off read of its routed and finished top without its ECO
 stage (setup at SS, hold at SS, the worst corner), its overflow that of its
-second global route and its DRC count the detailed router's.
+second global route and its DRC count the detailed router's. top_route_10 E
+is the result of its ECO stage, read by sign-off for slack, clocks,
+electrical, IR, parasitics and corners only (hold the least of every mode
+and corner). top_route_11 is judged by a full sign-off (SIGNOFF OPEN) without its ECO
+stage, whose route stopped at 6,544 markers: the WNS is the output setup at
+SS, the TNS that of the register endpoints at SS, the hold that at FF; its
+commits are the layout's and the sign-off's.

@@ -55,21 +55,21 @@ for top_route_9 are those of its tree trial with the tree steps of the
 flow (its record, section 4, on its own placement); its global route rows
 are those of the run itself, whose tree was the one before.
 
-================================  ==================  ==================
-figure                            top_route_9         top_route_10
-================================  ==================  ==================
-cells at synthesis                43,614              43,614
-setup after placement             -41.9 ps            -68.4 ps
-top registers, mean arrival       659.8 ps            662.7 ps
-bank registers (four banks)       657.2 to 660.4 ps   665.3 to 674.4 ps
-setup after the tree's repair     -24.3 ps (113)      +0.1 ps (0)
-hold after the tree's repair      -4.3 ps             +8.0 ps (margin)
-hold buffers of the tree          460                 704
-global route usage, overflow      38.2%, 0            38.6%, 0
-setup after the global route      -24.6 ps (TNS -535) -1.2 ps (TNS -1.2)
-hold after the global route       +6.5 ps             -1.9 ps
-global route stage                41 min              9 min
-================================  ==================  ==================
+================================  ====================  ==================
+figure                            top_route_9           top_route_10
+================================  ====================  ==================
+cells at synthesis                43,614                43,614
+setup after placement             -41.9 ps              -68.4 ps
+top registers, mean arrival       659.8 ps              662.7 ps
+bank registers (four banks)       657.2 to 660.4 ps     665.3 to 674.4 ps
+setup after the tree's repair     -24.3 ps (113)        +0.1 ps (0)
+hold after the tree's repair      -4.3 ps               +8.0 ps (margin)
+hold buffers of the tree          460                   704
+global route usage, overflow      38.2%, 0              38.6%, 0
+setup after the global route      -24.6 ps (TNS -535)   -1.2 ps (TNS -1.2)
+hold after the global route       +6.5 ps               -1.9 ps
+global route stage                41 min                9 min
+================================  ====================  ==================
 
 The tree put 64 delay buffers ahead of 25 clock gates in three passes, and
 six to eight ``BUFx4f`` ahead of each bank's clock pin, which left the

@@ -32,48 +32,41 @@ added 22 hold buffers, `runs/bank_eco_2.rst`) gives SIGNOFF PASS at
 `dnlc_bank` with 28 checks passed, setup +31.4 ps at SS, hold +1.8 ps at FF
 and its worst clock cell at 0.32% of the supply.
 
-The top is not signed off. Its last routed database with a `signoff`
-verdict is that of run signoff_1 (commit 0bfcdff): SIGNOFF FAIL with 20 checks passed,
-and the project's checks across the hierarchy fail on it too
-(`runs/signoff_1.rst`, section 3). Every cause found there has a change
-committed since: the RTL of the miss, response, invalidation and fill ports
-(five changes after the freeze, specification section 13), scan-port
-exceptions, the top's clock steps, and a new bump plan and grid (re-solved
-to 1.18% of VDD and 1.14% of VSS against the top's share of 1.3%, runs
-top_grid_2 and top_route_7). No top of the current RTL has a full
-`signoff` verdict, so a top or cross-hierarchy figure below is of the
-current design only where it names run top_route_10 (commits 8fba698 and
-9f84515, a partial sign-off read), and each names the run that made it.
+The top is not signed off. Its current layout is run top_route_11 (the RTL
+and placement of run top_route_10, with the tree stage of commit e1edb75,
+which lifts the clock gates of late port registers), routed without a
+marker and finished. Its ECO stage stopped: the setup repair crashed once
+in buffer removal (commit d92c893 skips that move for the top), and the
+second start's detailed route stayed at 6,544 markers, so there is no ECO
+result of it. The full sign-off of its finished top without the ECO stage
+(`signoff run signoff/dnlc_top.toml -D variant=base --record`, with the
+sign-off configuration and pending list of commit d584a35,
+`runs/top_route_11.rst`) gives SIGNOFF OPEN: 27 checks pass, and slack
+and electrical stay open: setup
+-33.6 ps and output setup -36.8 ps at SS (the miss table's assembly
+registers and the miss port's outputs), hold -0.4 ps at SS and -5.0 ps at FF,
+and 34 slew pins at SS. Port skew, 78.1 ps in top_route_10, is 41.7 ps
+against 46.9 ps; clock slew at TT 58.6 ps against 60 ps; the top's static
+drop 1.26% against its share of 1.3%; DRC, LVS, routing, equivalence,
+gate-level simulation, crossings and power pass. The ECO stage on run
+top_route_10's top repaired its class of misses to setup -1.7 ps and hold
++6.9 ps in a sign-off read (record section 8); on top_route_11 its larger
+change set did not route.
 
-The top of the current RTL was laid out again in run top_route_10
-(commit 8fba698) with one site of padding beside every cell and the tree
-builder's buffers limited to `BUFx12f` and below, which took its 1,592
-`BUFx24` off the tree and the crowding out of the miss table, where the
-detailed route of run top_route_9 had stalled. Its tree met setup and
-hold after its repair, and after its global route (no overflow) the flow's
-estimate was -1.2 ps of setup and -1.9 ps of hold at one scan link, against
--24.6 ps of setup in top_route_9. Its 203 clock gates all have positive
-enable slack (least +55.9 ps) and its hold buffers number 3,194 (5,328 at
-top_route_9's tree). Its first detailed route went down to 42 markers in six passes, 23 of
-them on the double-spaced root nets of gated clock trees in the miss
-table, and was stopped, since the route writes its database only at its
-end. Commit 9f84515 keeps that rule on the clock trunk only, and the route
-stage, started again from the same tree, ended without a marker after six
-passes in 47 minutes (`runs/top_route_10.rst`). Its finishing stage's
-report reads -30.7 ps of setup at SS (TNS -262 ps, the miss table's
-`bank_miss_ready` into its assembly registers and the invalidation hash
-copies) and 13 pins over the slew limit, which the top's ECO stage is
-there to repair; that stage has not run on it. A partial sign-off read of
-this top without its ECO (`--only` layout and timing groups, record
-section 7) passed placement, grid, macros, parasitics, corners and routing
-(no open, short or rule violation) and read
-setup -30.7 ps at SS (13 endpoints), hold -12.3 ps at SS and -5.4 ps at FF
-(the invalidation hash copies' `inv_data` inputs, 18 endpoints at FF) and
-13 to 32 slew pins over the limit; its clocks group read port skew of
-78.1 ps at SS against 46.9 ps at the invalidation port register's copy 4,
-which the ECO stage does not repair, and clock slew of 59.5 ps at TT
-against 60 ps. The top's full sign-off and the checks across the
-hierarchy have not run.
+Of the exit criteria, the combined static drop on the assembled top is met
+at 1.25 times the virus power (`make ir-combined` on run top_route_11:
+2.38% on VDD and 2.35% on VSS against 3%, 1.95% and 1.84% at the worst
+clock cell against 2%); setup and hold are not met, in sign-off (above) nor
+in flat timing across the hierarchy (setup -31.9 ps, hold -28.2 ps at SS
+and -16.0 ps at FF, on `u_bank3`'s response outputs, which the bank's
+Liberty view reads as met). Clock skew across the hierarchy is 142.6 ps on
+`clk` and 192.9 ps on `ring_clk` at SS against 100 ps. Commit 67f526e mends
+the ring's share of that (its gate balance against `clk`), tried at the
+tree stage only.
+
+The figures below come from run bank_eco_2 (bank, commit 1cf01ca) and run
+top_route_11 (top layout of commit e1edb75, judged with the configuration
+of commit d584a35), unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -89,49 +82,56 @@ hierarchy have not run.
 | bank routing, DRC, LVS | clean | no marker, DRC and LVS passed | bank_eco_2 |
 | bank IR drop at the virus power | 1.1% (its share) | 0.69% (VSS) and 0.67% (VDD), at SRAMs; worst clock cell 0.32% (VDD) and 0.28% (VSS) against a clock share of 0.3%, read on bank_route_6, whose tree bank_eco_2 kept | bank_eco_2; bank_route_6 |
 | bank power on the virus window at TT | .. | 53.78 mW | bank_eco_2 |
-| top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | signoff_1 |
-| top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | signoff_1 (`make own-checks-top`) |
-| top setup and hold (`signoff`, bank views) | no violation | setup -30.7 ps (SS), hold -12.3 ps (SS) and -5.4 ps (FF), before the top's ECO stage (partial read); -88.7 ps and -9.2 ps (FF) in signoff_1 | top_route_10; signoff_1 |
-| flat timing across the hierarchy | no violation | setup -77.2 ps (SS), hold -69.2 ps (SS) and -46.9 ps (FF) | signoff_1 (`make flat-timing`) |
-| clock skew across the hierarchy | 100 ps | 211.1 ps at SS | signoff_1 (`make clock-skew`) |
-| top clock slew (TT) | 60 ps | 118.5 ps (47 pins); 29.8 ps at SS in the flow's estimate of the new tree steps on signoff_1's placement | signoff_1; top_route_4 record |
-| top static IR at the virus power | 1.3% (its share) | 6.85% VDD, 6.02% VSS; 1.18% VDD and 1.14% VSS with the flow's grid re-solved on the same load | signoff_1; top_route_7 |
-| combined IR at 1.25 times the virus power | 3% a rail, 2% at clock cells | 8.4%; 8.1% (signoff_1); about 1.85% at the bank's worst clock cell from the re-solved top (1.16% at the bank pins) and the bank of the current flow (0.32%), not measured on an assembled top | signoff_1 (`make ir-combined`); bank_route_6, top_route_7 |
-| top routing, DRC, LVS | clean | no marker, DRC and LVS passed | signoff_1 |
-| SLVT share of instances | at most 25% | bank 14.6% of 38,132; top's own 2.3% of 56,116 | bank_eco_2 (`make own-checks-bank`), signoff_1 (`own-checks-top`) |
-| scan chains | at most 400 flops, one clock each | bank 24 of at most 353; top 32 of at most 359 | signoff_1 |
-| scan shift through every chain at 100 MHz | every chain | bank 24 chains, 8,405 flops, passed; top 128 chains, 44,974 flops, passed | bank_eco_2 (`make scan-sim-bank`); signoff_1 |
+| top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | top_route_11 |
+| top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | top_route_11 (`make own-checks-top`) |
+| top setup and hold (`signoff`, bank views) | no violation | setup -33.6 ps, output setup -36.8 ps (SS), hold -0.4 ps (SS) and -5.0 ps (FF) without the ECO stage; -1.7 ps and +6.9 ps after top_route_10's ECO stage (partial read) | top_route_11; top_route_10 E |
+| flat timing across the hierarchy | no violation | setup -31.9 ps (SS), hold -28.2 ps (SS) and -16.0 ps (FF) | top_route_11 (`make flat-timing`) |
+| clock skew within a partition and across the hierarchy | 80 ps; 100 ps | partition 70.2 ps (SS); hierarchy clk 142.6 ps (SS), 91.1 ps (FF), ring_clk 192.9 ps (SS), 107.0 ps (FF) | top_route_11 (`make clock-skew`) |
+| top clock slew (TT) | 60 ps | 58.6 ps | top_route_11 |
+| top static IR at the virus power | 1.3% (its share) | 1.26% VDD, 1.19% VSS | top_route_11 |
+| combined IR at 1.25 times the virus power | 3% a rail, 2% at clock cells | rails 2.38% VDD, 2.35% VSS; clock cells 1.95% VDD, 1.84% VSS (the bank's `clkbuf_leaf_12_clk_regs`) | top_route_11 (`make ir-combined`) |
+| top routing, DRC, LVS | clean | no marker, DRC and LVS passed | top_route_11 |
+| SLVT share of instances | at most 25% | bank 14.6% of 38,132; top's own 3.8% of 53,411; chip 11.8% of 205,939 | bank_eco_2 (`make own-checks-bank`), top_route_11 (`own-checks-top`) |
+| scan chains | at most 400 flops, one clock each | bank 24 of at most 353; top 32 of its own, the longest chain 369 | bank_eco_2; top_route_11 |
+| scan shift through every chain at 100 MHz | every chain | bank 24 chains, 8,405 flops, passed; top 128 chains, 45,292 flops, passed | bank_eco_2 (`make scan-sim-bank`); top_route_11 (`make scan-sim-top`) |
 | control outputs known after reset (four-state) | none unknown | 7 outputs (134 bits) known at 746 edges | `make xcheck`, 825b2bf |
 | register map walked through the ring | every register, after each reset | 80 registers, 3 resets, passed | `test=ring`, ae6c361 |
 
 ## Open items
 
-- No routed top of the current RTL has been judged, so every top and
-  cross-hierarchy figure above is that of run signoff_1 or a flow estimate.
-  The list of misses with their figures is `signoff/pending`.
-- The top of run top_route_10 is routed without a marker and finished,
-  but its ECO stage, its full sign-off and the checks across the hierarchy
-  (flat timing, skew, combined IR, IR maps, scan shift, own checks, views)
-  have not run on it. Its finishing report reads -30.7 ps of setup at SS
-  and 13 slew pins over the limit.
-- Top port skew at `clk` in the partial read of run top_route_10: 78.1 ps
-  at SS against 46.9 ps, 500 of 2,411 port registers over, the worst at
-  the invalidation port register's copy 4 (`u_inv_in/g_copy[4]`), whose
-  inputs from `inv_data` also hold the top's hold misses; a tree-level
-  cause that the ECO stage does not reach.
+- The top's timing (slack and electrical in `signoff/pending`): run
+  top_route_11 has no ECO result, since that stage's detailed route on its
+  change set (898 cells added, 1,537 resized or moved) stayed at 6,544
+  markers, most of them shorts in the spine; why the router stopped
+  improving has not been found. The stage's repair reached +9.9 ps of
+  setup and +10 ps of hold in its own estimate, and on top_route_10 the
+  same stage routed clean and left setup -1.7 ps and hold +6.9 ps.
+- The stage's own timing session reads the miss port's output budgets
+  about 34 ps tighter than sign-off (-70.8 ps against -36.8 ps on
+  `miss_data[9]`), with both corners loaded in one session, and so
+  over-repairs them.
+- Flat hold across the hierarchy: -28.2 ps at SS and -16.0 ps at FF on
+  `u_bank3`'s `rsp_data` outputs into the response arbiter's channel 3,
+  met through the bank's Liberty view; the top's repairs aim at the view.
+- Clock skew across the hierarchy (100 ps): `clk` 142.6 ps at SS, the
+  top's own registers spanning 522 to 741 ps around the banks' 550 to
+  714 ps, the latest the miss table's entry groups behind their gates;
+  `ring_clk` 192.9 ps, of which the ring's gate balance against `clk` is
+  mended in commit 67f526e and not yet routed.
+- Clock slew at TT is 58.6 ps against 60 ps and port skew at SS 41.7 ps
+  against 46.9 ps: little margin for the next tree.
+- The README picture is the route of run top_route_10; top_route_11's
+  differs from it in its clock tree and repairs.
 - Hold buffers of run top_route_10 by class (its record, section 4): 3,194
   in all, 1,243 from input ports, 1,067 at the spine SRAMs' write inputs,
   626 between top registers and 258 on scan links. The input-port class,
   whose minimum input delay of 0 counts from the mean clock arrival, is the
   largest.
-- Top static IR: the flow's grid re-solves to 1.18% and 1.14% (share
-  1.3%); sign-off on a layout built with it has not run.
-- Combined drop at clock cells: the signed bank's worst clock cell reads
-  0.32% of the bank's own drop (run bank_route_6, whose tree run
-  bank_eco_2 kept), just above its clock share of 0.3%, so with the top's
-  1.16% at the bank pins the sum is about 1.85% at 1.25 times the virus
-  power, against 2%; a top built with this bank must show the combined
-  figure.
+- The combined drop at the worst clock cell is 1.95% against 2% (the
+  bank's leaf buffer, 0.32% of the bank's own drop against its clock share
+  of 0.3%, plus the top's 1.24% at the bank's pins).
+- The IR maps and worst-instance table, the hand-off views of a signed
+  design and release 1.0 wait for a signed top.
 - The interface specification gives the invalidation no response (section
   4.3), where the plan answers it with status invalidated; its tag field is
   listed as an unread input in the top's sign-off configuration.
