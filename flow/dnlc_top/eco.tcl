@@ -24,6 +24,88 @@ proc repair_timing {args} {
   }
   uplevel 1 [list dnlc_repair_timing {*}$args]
 }
+# The detailed route of the changed nets alone stalled on run top_route_11:
+# with 898 cells added and 1,537 resized or moved it stayed at 6,544
+# markers from its fourth pass to its 64th, and again after the wires of
+# every net at a marker were dropped. Nearly all of those markers lay
+# between a net that was routed again and the wire of a net that was not
+# (2,964 of the 3,345 shorts; read from the stage's marker report against
+# the nets without wires in its database ahead of the route), which the
+# router did not move. The top's stage therefore drops the wires of every
+# signal net and routes the whole top again from the global route's
+# guides, as its route stage does.
+rename eco_detailed_route dnlc_eco_detailed_route_changed
+proc eco_detailed_route {block attempts args} {
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr dropped
+    }
+  }
+  puts "eco: wires of all $dropped routed signal nets dropped, the top is routed again"
+  dnlc_eco_detailed_route_changed $block $attempts {*}$args
+}
+
+# Hold through the banks' timing views reads better than flat timing across
+# the hierarchy: the view's clock-to-output is one late figure, and the
+# top's repairs aim at it. Flat timing of run top_route_11 read hold on
+# u_bank3's rsp_data outputs 28.2 ps worse at SS and 16.0 ps worse at FF
+# than the top's sign-off through the view (own comparison at FF: the
+# view's arc for rsp_data[4] about 227 ps at its 2.3 fF, the bank's own
+# early path 193 ps). The top's registers that capture from a bank output
+# are therefore repaired for hold with DNLC_ECO_BANK_HOLD_PS more clock
+# uncertainty than the constraints give; the constraints that sign-off
+# reads are not changed.
+proc eco_bank_capture_margin {extra} {
+  set outputs [get_pins -of_objects [get_cells u_bank*] -filter "direction == output"]
+  set clock_pins {}
+  foreach pin [all_fanout -from $outputs -endpoints_only -flat] {
+    set inst [get_cells -quiet -of_objects $pin]
+    if {$inst eq ""} {
+      continue
+    }
+    set clk [get_pins -quiet "[get_full_name $inst]/CLK"]
+    if {$clk ne ""} {
+      lappend clock_pins $clk
+    }
+  }
+  set clock_pins [lsort -unique $clock_pins]
+  if {![llength $clock_pins]} {
+    error "eco: no top register captures from a bank output"
+  }
+  # The constraints' own hold uncertainty of clk, read back from them, since
+  # one set on a pin replaces that of its clock
+  set sdc [file join $::env(RESULTS_DIR) eco_uncertainty.sdc]
+  write_sdc -no_timestamp $sdc
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  file delete $sdc
+  set values [regexp -all -inline -line {^set_clock_uncertainty -hold (\S+) clk$} $text]
+  if {[llength $values] != 2} {
+    error "eco: no single hold uncertainty of clk in the constraints"
+  }
+  set hold [expr {[lindex $values 1] + $extra}]
+  set_clock_uncertainty -hold $hold $clock_pins
+  set ::eco_bank_capture_pins $clock_pins
+  puts "eco: [llength $clock_pins] registers capture from bank outputs, hold uncertainty $hold ps on them"
+}
+
+# The margin is the repair's alone: the SDC that the stage writes for the
+# later stages goes without it
+rename write_sdc dnlc_write_sdc
+proc write_sdc {args} {
+  if {[info exists ::eco_bank_capture_pins]} {
+    unset_clock_uncertainty -hold $::eco_bank_capture_pins
+    unset ::eco_bank_capture_pins
+  }
+  uplevel 1 [list dnlc_write_sdc {*}$args]
+}
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -39,5 +121,6 @@ set_propagated_clock [all_clocks]
 # A SPEF read once annotates the first corner alone, so each corner reads it
 read_spef -corner slow $base/6_final.spef
 read_spef -corner fast $base/6_final.spef
+eco_bank_capture_margin $::env(DNLC_ECO_BANK_HOLD_PS)
 
 source [file join [file dirname [info script]] .. lib eco_stage.tcl]
