@@ -234,7 +234,7 @@ $(eval $(call stage,top,finish,Finishing,$(top_STAMPS)/route.done,\
 TOP_VARIANT ?= eco
 top_FINAL   = $(top_WORK)/results/asap7/dnlc_top/$(TOP_VARIANT)
 top_ECO = FLOW_VARIANT=eco DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5 \
-          DNLC_ECO_BANK_HOLD_PS=25
+          DNLC_ECO_BANK_HOLD_PS=15
 $(eval $(call stage,top,eco,ECO,$(top_STAMPS)/finish.done,\
   flow/lib/eco.tcl flow/lib/eco_slew.tcl flow/lib/eco_stage.tcl $(top_DIR)/eco.tcl $(top_SDC_ALL) $(bank_FINAL)/6_final.gds,$(TOOL_ROAD),\
   $(top_ECO) run RUN_SCRIPT=$(top_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco DNLC_ECO_BASE=$(top_VIEWS) \

@@ -52,24 +52,65 @@ proc eco_detailed_route {block attempts args} {
 }
 
 # Hold through the banks' timing views reads better than flat timing across
-# the hierarchy: the view's clock-to-output is one late figure, and the
-# top's repairs aim at it. Flat timing of run top_route_11 read hold on
-# u_bank3's rsp_data outputs 28.2 ps worse at SS and 16.0 ps worse at FF
-# than the top's sign-off through the view (own comparison at FF: the
-# view's arc for rsp_data[4] about 227 ps at its 2.3 fF, the bank's own
-# early path 193 ps). The top's registers that capture from a bank output
-# are therefore repaired for hold with DNLC_ECO_BANK_HOLD_PS more clock
-# uncertainty than the constraints give; the constraints that sign-off
-# reads are not changed.
+# the hierarchy: a view's clock-to-output arc is one figure, from the
+# bank's late path, where flat timing takes its early one (rsp_data[4] at
+# FF without derate: 224.7 ps late, 214.2 ps early, own comparison on run
+# bank_eco_2 with sign-off's parasitics). With the views of run
+# top_route_11, whose arcs also counted the outputs' 10 fF twice, flat
+# timing read hold on u_bank3's rsp_data outputs 28.2 ps worse at SS and
+# 16.0 ps worse at FF than sign-off through the views. The top's registers
+# that capture from a bank output are therefore repaired for hold with
+# DNLC_ECO_BANK_HOLD_PS more clock uncertainty than the constraints give;
+# the constraints that sign-off reads are not changed.
 proc eco_bank_capture_margin {extra} {
-  set outputs [get_pins -of_objects [get_cells u_bank*] -filter "direction == output"]
-  set clock_pins {}
-  foreach pin [all_fanout -from $outputs -endpoints_only -flat] {
-    set inst [get_cells -quiet -of_objects $pin]
-    if {$inst eq ""} {
+  # Registers in the fanout of the banks' outputs, through the top's
+  # buffers and logic
+  set block [ord::get_db_block]
+  set todo {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set clk [get_pins -quiet "[get_full_name $inst]/CLK"]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isSpecial]} {
+        lappend todo $net
+      }
+    }
+  }
+  set seen [dict create]
+  set registers [dict create]
+  while {[llength $todo]} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] || [string match DFF* $master]} {
+        dict set registers [$inst getName] 1
+        continue
+      }
+      if {[[$inst getMaster] isBlock] || [string match ICG* $master]} {
+        continue
+      }
+      foreach next [$inst getITerms] {
+        set next_net [$next getNet]
+        if {[$next isOutputSignal] && $next_net ne "NULL" && ![$next_net isSpecial]} {
+          lappend todo $next_net
+        }
+      }
+    }
+  }
+  set clock_pins {}
+  foreach name [dict keys $registers] {
+    set clk [get_pins -quiet "$name/CLK"]
     if {$clk ne ""} {
       lappend clock_pins $clk
     }

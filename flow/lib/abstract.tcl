@@ -17,20 +17,29 @@ if {[llength $::env(CORNERS)] != 1} {
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 source $::env(LAYER_PARASITICS_FILE)
 
-# Routed parasitics, else the placement estimate. They are read ahead of
-# the SDC and the timing is updated before the model is written: written
-# straight after read_spef, the clock-to-output arcs lacked the clock
-# wires' parasitics and came out up to 40 ps short at the slow corner.
+set ::dnlc_timing_view  1
+set ::clock_tree_built  1
+read_sdc $::env(DNLC_VIEW_SDC)
+
+# The view's output arcs carry the load as a table, so the outputs are
+# unloaded here, before the parasitics are read: the constraints' 10 fF on
+# each output, read after them, stayed in the delays to the port and was
+# counted again by the table (rsp_data[4] at FF: 226.3 ps at 1.44 fF in
+# place of 213.3 ps, own comparison with sign-off's parasitics of run
+# bank_eco_2), which made the top's hold through the view read better
+# than flat timing.
+set_load 0 [all_outputs]
+
+# Routed parasitics, else the placement estimate. The timing is updated
+# before the model is written: written straight after read_spef, the
+# clock-to-output arcs lacked the clock wires' parasitics and came out up
+# to 40 ps short at the slow corner.
 set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
 if {[file exists $spef]} {
   read_spef $spef
 } else {
   estimate_parasitics -placement
 }
-
-set ::dnlc_timing_view  1
-set ::clock_tree_built  1
-read_sdc $::env(DNLC_VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # The view's clock arcs start at the port
