@@ -17,25 +17,34 @@ interp alias {} eco_upsize_slew_drivers {} eco_size_slew_drivers
 # The setup repair's buffer removal crashed the top's ECO stage (signal 11
 # in its slew estimate after removing a buffer, UnbufferMove, after 37
 # passes on run top_route_11), so the top's setup repairs skip that move.
+#
+# A repair that stops with RSZ-0074 (a net whose global route does not
+# reach all its pins, met once on run top_route_12 at the 171st setup pass)
+# keeps the moves made until then, and the stage goes on.
 rename repair_timing dnlc_repair_timing
 proc repair_timing {args} {
   if {"-setup" in $args && "-skip_buffer_removal" ni $args} {
     lappend args -skip_buffer_removal
   }
-  uplevel 1 [list dnlc_repair_timing {*}$args]
+  if {[catch {uplevel 1 [list dnlc_repair_timing {*}$args]} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "eco: repair_timing $args stopped: $message"
+  }
 }
 # The detailed route of the changed nets alone stalled on run top_route_11:
 # with 898 cells added and 1,537 resized or moved it stayed at 6,544
 # markers from its fourth pass to its 64th, and again after the wires of
 # every net at a marker were dropped. Nearly all of those markers lay
 # between a net that was routed again and the wire of a net that was not
-# (2,964 of the 3,345 shorts; read from the stage's marker report against
-# the nets without wires in its database ahead of the route), which the
-# router did not move. The top's stage therefore drops the wires of every
-# signal net and routes the whole top again from the global route's
-# guides, as its route stage does.
-rename eco_detailed_route dnlc_eco_detailed_route_changed
-proc eco_detailed_route {block attempts args} {
+# (4,812 of the 6,544; read from the stage's marker report against the
+# nets without wires in its database ahead of the route), which the router
+# did not move. The top's stage therefore drops the wires of every signal
+# net before its repair, once the routed parasitics are read, so that the
+# incremental global route starts without them, and routes the whole top
+# again from that route's guides, as its route stage does.
+proc eco_drop_signal_wires {block} {
   set dropped 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -47,8 +56,7 @@ proc eco_detailed_route {block attempts args} {
       incr dropped
     }
   }
-  puts "eco: wires of all $dropped routed signal nets dropped, the top is routed again"
-  dnlc_eco_detailed_route_changed $block $attempts {*}$args
+  return $dropped
 }
 
 # Hold through the banks' timing views reads better than flat timing across
@@ -163,5 +171,6 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $base/6_final.spef
 read_spef -corner fast $base/6_final.spef
 eco_bank_capture_margin $::env(DNLC_ECO_BANK_HOLD_PS)
+puts "eco: wires of all [eco_drop_signal_wires [ord::get_db_block]] routed signal nets dropped, the top is routed again"
 
 source [file join [file dirname [info script]] .. lib eco_stage.tcl]
