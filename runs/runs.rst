@@ -40,6 +40,7 @@ bank_eco_2        dnlc_bank  eco     31.4        0          1.8     0         0 
 top_route_10      dnlc_top   route   -30.7       -128.4     -12.3   0         0      94,917 die        8fba698, 9f84515
 top_route_10 E    dnlc_top   eco     -1.7        -1.7       6.9     0         0      94,917 die        f64df19
 top_route_11      dnlc_top   final   -36.8       -305.1     -5.0    0         0      94,917 die        e1edb75, 67f526e
+top_route_12      dnlc_top   eco     -29.1       -837.4     8.6     0         0      94,917 die        c1c600f, a9c3481
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
 For top_route_2 the WNS and hold are the flow's estimates after the repair
@@ -79,3 +80,7 @@ and corner). top_route_11 is judged by a full sign-off (SIGNOFF OPEN) without it
 stage, whose route stopped at 6,544 markers: the WNS is the output setup at
 SS, the TNS that of the register endpoints at SS, the hold that at FF; its
 commits are the layout's and the sign-off's.
+top_route_12 is built from synthesis with the bank views of commit c1c600f
+and judged by a full sign-off after its ECO stage of commit a9c3481 (SIGNOFF
+FAIL: clocks; open: slack): the WNS and TNS are setup at SS, the hold that
+at FF; its overflow is that of its global route.

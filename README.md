@@ -30,43 +30,40 @@ routed bank of run bank_route_6, commit 8e2beb0, with its clock cells on M5
 pairs, after the ECO stage of commit 1cf01ca sized up one slew driver and
 added 22 hold buffers, `runs/bank_eco_2.rst`) gives SIGNOFF PASS at
 `dnlc_bank` with 28 checks passed, setup +31.4 ps at SS, hold +1.8 ps at FF
-and its worst clock cell at 0.32% of the supply.
+and its worst clock cell at 0.32% of the supply. Its timing views were
+written again at commit c1c600f (outputs unloaded, so that the load is not
+counted twice); its layout and sign-off are unchanged.
 
-The top is not signed off. Its current layout is run top_route_11 (the RTL
-and placement of run top_route_10, with the tree stage of commit e1edb75,
-which lifts the clock gates of late port registers), routed without a
-marker and finished. Its ECO stage stopped: the setup repair crashed once
-in buffer removal (commit d92c893 skips that move for the top), and the
-second start's detailed route stayed at 6,544 markers, so there is no ECO
-result of it. The full sign-off of its finished top without the ECO stage
-(`signoff run signoff/dnlc_top.toml -D variant=base --record`, with the
-sign-off configuration and pending list of commit d584a35,
-`runs/top_route_11.rst`) gives SIGNOFF OPEN: 27 checks pass, and slack
-and electrical stay open: setup
--33.6 ps and output setup -36.8 ps at SS (the miss table's assembly
-registers and the miss port's outputs), hold -0.4 ps at SS and -5.0 ps at FF,
-and 34 slew pins at SS. Port skew, 78.1 ps in top_route_10, is 41.7 ps
-against 46.9 ps; clock slew at TT 58.6 ps against 60 ps; the top's static
-drop 1.26% against its share of 1.3%; DRC, LVS, routing, equivalence,
-gate-level simulation, crossings and power pass. The ECO stage on run
-top_route_10's top repaired its class of misses to setup -1.7 ps and hold
-+6.9 ps in a sign-off read (record section 8); on top_route_11 its larger
-change set did not route.
+The top is not signed off. Its current layout is run top_route_12
+(`runs/top_route_12.rst`): built from synthesis at commit c1c600f with
+those views and the tree stage of commit 67f526e, then the ECO stage of
+commit a9c3481, which repairs on the routed parasitics and routes the whole
+top again (no marker). Its full sign-off (`signoff run
+signoff/dnlc_top.toml --record`, configuration of commit a9c3481) gives
+SIGNOFF FAIL: 26 checks pass; clocks fail (clock slew 61.3 ps at TT on 7
+pins against 60 ps, port skew 47.9 ps at SS on 3 registers against 46.9
+ps, both from the ECO stage's new route of the clock nets); slack stays
+open on setup at SS, -29.1 ps over 117 endpoints (the fill queue's read
+pointer into its read header). Hold is met in both modes at both corners
+(+8.6 ps at FF). Electrical (slew, capacitance), IR (1.26% against the
+top's 1.3%), DRC, LVS, routing, equivalence, gate-level simulation,
+crossings and power pass. Electrical failed only on its stale pending row,
+which is removed, and the clock items are listed in `signoff/pending`.
 
 Of the exit criteria, the combined static drop on the assembled top is met
-at 1.25 times the virus power (`make ir-combined` on run top_route_11:
+at 1.25 times the virus power (`make ir-combined` on run top_route_12:
 2.38% on VDD and 2.35% on VSS against 3%, 1.95% and 1.84% at the worst
-clock cell against 2%); setup and hold are not met, in sign-off (above) nor
-in flat timing across the hierarchy (setup -31.9 ps, hold -28.2 ps at SS
-and -16.0 ps at FF, on `u_bank3`'s response outputs, which the bank's
-Liberty view reads as met). Clock skew across the hierarchy is 142.6 ps on
-`clk` and 192.9 ps on `ring_clk` at SS against 100 ps. Commit 67f526e mends
-the ring's share of that (its gate balance against `clk`), tried at the
-tree stage only.
+clock cell against 2%), with its maps in `doc/images/dnlc_top_ir_vdd.png`
+and `_vss.png` and the worst instances in `runs/top_route_12.rst` (section
+5). Flat timing across the hierarchy meets hold at SS and FF in both modes
+(+13.9 ps, +8.6 ps) and misses setup at SS by 33.5 ps (281 endpoints, the
+worst from the input `rsp_ready`). Clock skew across the hierarchy is met
+at FF and for `ring_clk` (72.7 ps at SS), and missed for `clk` at SS, 114.3
+ps against 100 ps.
 
 The figures below come from run bank_eco_2 (bank, commit 1cf01ca) and run
-top_route_11 (top layout of commit e1edb75, judged with the configuration
-of commit d584a35), unless a row names another run.
+top_route_12 (top layout of commits c1c600f and a9c3481, judged with the
+configuration of commit a9c3481), unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -82,46 +79,62 @@ of commit d584a35), unless a row names another run.
 | bank routing, DRC, LVS | clean | no marker, DRC and LVS passed | bank_eco_2 |
 | bank IR drop at the virus power | 1.1% (its share) | 0.69% (VSS) and 0.67% (VDD), at SRAMs; worst clock cell 0.32% (VDD) and 0.28% (VSS) against a clock share of 0.3%, read on bank_route_6, whose tree bank_eco_2 kept | bank_eco_2; bank_route_6 |
 | bank power on the virus window at TT | .. | 53.78 mW | bank_eco_2 |
-| top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | top_route_11 |
-| top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | top_route_11 (`make own-checks-top`) |
-| top setup and hold (`signoff`, bank views) | no violation | setup -33.6 ps, output setup -36.8 ps (SS), hold -0.4 ps (SS) and -5.0 ps (FF) without the ECO stage; -1.7 ps and +6.9 ps after top_route_10's ECO stage (partial read) | top_route_11; top_route_10 E |
-| flat timing across the hierarchy | no violation | setup -31.9 ps (SS), hold -28.2 ps (SS) and -16.0 ps (FF) | top_route_11 (`make flat-timing`) |
-| clock skew within a partition and across the hierarchy | 80 ps; 100 ps | partition 70.2 ps (SS); hierarchy clk 142.6 ps (SS), 91.1 ps (FF), ring_clk 192.9 ps (SS), 107.0 ps (FF) | top_route_11 (`make clock-skew`) |
-| top clock slew (TT) | 60 ps | 58.6 ps | top_route_11 |
-| top static IR at the virus power | 1.3% (its share) | 1.26% VDD, 1.19% VSS | top_route_11 |
-| combined IR at 1.25 times the virus power | 3% a rail, 2% at clock cells | rails 2.38% VDD, 2.35% VSS; clock cells 1.95% VDD, 1.84% VSS (the bank's `clkbuf_leaf_12_clk_regs`) | top_route_11 (`make ir-combined`) |
-| top routing, DRC, LVS | clean | no marker, DRC and LVS passed | top_route_11 |
-| SLVT share of instances | at most 25% | bank 14.6% of 38,132; top's own 3.8% of 53,411; chip 11.8% of 205,939 | bank_eco_2 (`make own-checks-bank`), top_route_11 (`own-checks-top`) |
-| scan chains | at most 400 flops, one clock each | bank 24 of at most 353; top 32 of its own, the longest chain 369 | bank_eco_2; top_route_11 |
-| scan shift through every chain at 100 MHz | every chain | bank 24 chains, 8,405 flops, passed; top 128 chains, 45,292 flops, passed | bank_eco_2 (`make scan-sim-bank`); top_route_11 (`make scan-sim-top`) |
+| top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | top_route_12 |
+| top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | top_route_12 (`make own-checks-top`) |
+| top setup and hold (`signoff`, bank views) | no violation | setup -29.1 ps at SS (117 endpoints), met at TT and FF and in `shift`; hold +8.6 ps (FF), +13.9 ps (SS) | top_route_12 |
+| flat timing across the hierarchy | no violation | setup -33.5 ps (SS, 281 endpoints), met at FF and in `shift`; hold +13.9 ps (SS), +8.6 ps (FF) | top_route_12 (`make flat-timing`) |
+| clock skew within a partition and across the hierarchy | 80 ps; 100 ps | partition 70.2 ps (SS); hierarchy clk 114.3 ps (SS), 88.7 ps (FF), ring_clk 72.7 ps (SS), 70.6 ps (FF) | top_route_12 (`make clock-skew`) |
+| top clock slew (TT) | 60 ps | 61.3 ps (7 pins of one leaf); port skew 47.9 ps against 46.9 ps (SS) | top_route_12 |
+| top static IR at the virus power | 1.3% (its share) | 1.26% VDD, 1.19% VSS | top_route_12 |
+| combined IR at 1.25 times the virus power | 3% a rail, 2% at clock cells | rails 2.38% VDD, 2.35% VSS; clock cells 1.95% VDD, 1.84% VSS (the bank's `clkbuf_leaf_12_clk_regs`) | top_route_12 (`make ir-combined`, maps by `make ir-maps`) |
+| top routing, DRC, LVS | clean | no marker, DRC and LVS passed | top_route_12 |
+| SLVT share of instances | at most 25% | bank 14.6% of 38,132; top's own 5.7% of 55,517; chip 12.2% of 208,045 | bank_eco_2 (`make own-checks-bank`), top_route_12 (`own-checks-top`) |
+| scan chains | at most 400 flops, one clock each | bank 24 of at most 353; top 32 of its own, the longest chain 369 | bank_eco_2; top_route_12 |
+| scan shift through every chain at 100 MHz | every chain | bank 24 chains, 8,405 flops, passed; top 128 chains, 45,292 flops, passed | bank_eco_2 (`make scan-sim-bank`); top_route_12 (`make scan-sim-top`) |
 | control outputs known after reset (four-state) | none unknown | 7 outputs (134 bits) known at 746 edges | `make xcheck`, 825b2bf |
 | register map walked through the ring | every register, after each reset | 80 registers, 3 resets, passed | `test=ring`, ae6c361 |
 
 ## Open items
 
-- The top's timing (slack and electrical in `signoff/pending`): run
-  top_route_11 has no ECO result, since that stage's detailed route on its
-  change set (898 cells added, 1,537 resized or moved) stayed at 6,544
-  markers, most of them shorts in the spine; why the router stopped
-  improving has not been found. The stage's repair reached +9.9 ps of
-  setup and +10 ps of hold in its own estimate, and on top_route_10 the
-  same stage routed clean and left setup -1.7 ps and hold +6.9 ps.
+- The top's setup at SS (slack in `signoff/pending`): -29.1 ps on run
+  top_route_12 over 117 endpoints, the fill queue's `read_pointer` through
+  a weak four-level buffer tree into `read_header`, whose register is
+  clocked 49 ps before the launching one. The ECO stage read that class as
+  met (+6.75 ps) on the parasitics of the route that it then dropped; its
+  route of the whole top from new guides changed it. Next: a second ECO
+  round on the routed result that routes only its own changed nets.
+- The top's clock items (`signoff/pending`): clock slew 61.3 ps at TT on 7
+  pins of one leaf of `u_miss_table/g_entry[8]` and port skew 47.9 ps at
+  SS on 3 registers of `u_inv_in/g_copy[1]`, both after the ECO stage's
+  route laid the clock nets again (top_route_11 met them).
+- Why the ECO stage's route of the changed nets alone stalled on
+  top_route_11 is found (`runs/top_route_12.rst`, section 1.1): 4,812 of its
+  6,544 markers lay between a re-routed net and an untouched wire that the
+  router did not move. Routing the whole top again avoids it but changes
+  the timing that the repair aimed at; a change set as small as
+  top_route_10's (673 cells) routed incrementally without a marker.
 - The stage's own timing session reads the miss port's output budgets
-  about 34 ps tighter than sign-off (-70.8 ps against -36.8 ps on
-  `miss_data[9]`), with both corners loaded in one session, and so
-  over-repairs them.
-- Flat hold across the hierarchy: -28.2 ps at SS and -16.0 ps at FF on
-  `u_bank3`'s `rsp_data` outputs into the response arbiter's channel 3,
-  met through the bank's Liberty view; the top's repairs aim at the view.
-- Clock skew across the hierarchy (100 ps): `clk` 142.6 ps at SS, the
-  top's own registers spanning 522 to 741 ps around the banks' 550 to
-  714 ps, the latest the miss table's entry groups behind their gates;
-  `ring_clk` 192.9 ps, of which the ring's gate balance against `clk` is
-  mended in commit 67f526e and not yet routed.
-- Clock slew at TT is 58.6 ps against 60 ps and port skew at SS 41.7 ps
-  against 46.9 ps: little margin for the next tree.
-- The README picture is the route of run top_route_10; top_route_11's
-  differs from it in its clock tree and repairs.
+  about 34 ps tighter than sign-off (run top_route_11), with both corners
+  loaded in one session, and so over-repairs them.
+- Flat setup at SS: -33.5 ps on run top_route_12, the worst from the input
+  `rsp_ready` into the response arbiter's channel 1 head registers, which
+  sign-off reads as met.
+- The banks' views give each output one delay, the late one, so that hold
+  through them reads about 10 ps better than flat timing at FF even with
+  the views of commit c1c600f; the top's ECO stage repairs the 1,411
+  registers that capture from a bank with 15 ps more hold uncertainty, and
+  flat hold is met on top_route_12. The views' input setup and hold arcs
+  are written without the derate too (`write_timing_model` sets the derates
+  aside), so sign-off through them leaves out the bank's own 5% on paths
+  into the banks; only flat timing counts it.
+- Clock skew across the hierarchy (100 ps): `clk` 114.3 ps at SS on
+  top_route_12, the top's registers from 546 ps (`u_inv_in/g_copy[1]`) to
+  739 ps (the miss table's entry groups, three tree levels below gates
+  whose 90 registers spread over 100 um). Lifting every late gate of
+  `clk` at the tree stage was tried and made the spread worse (section
+  1.3 of the record).
+- The README picture is the route of run top_route_10; top_route_12's
+  differs from it in its placement, clock tree and repairs.
 - Hold buffers of run top_route_10 by class (its record, section 4): 3,194
   in all, 1,243 from input ports, 1,067 at the spine SRAMs' write inputs,
   626 between top registers and 258 on scan links. The input-port class,
@@ -130,8 +143,9 @@ of commit d584a35), unless a row names another run.
 - The combined drop at the worst clock cell is 1.95% against 2% (the
   bank's leaf buffer, 0.32% of the bank's own drop against its clock share
   of 0.3%, plus the top's 1.24% at the bank's pins).
-- The IR maps and worst-instance table, the hand-off views of a signed
-  design and release 1.0 wait for a signed top.
+- The IR maps and worst-instance table are drawn from run top_route_12,
+  which is not signed off; the hand-off views of a signed design and
+  release 1.0 wait for a signed top.
 - The interface specification gives the invalidation no response (section
   4.3), where the plan answers it with status invalidated; its tag field is
   listed as an unread input in the top's sign-off configuration.
