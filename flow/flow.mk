@@ -241,6 +241,23 @@ $(eval $(call stage,top,eco,ECO,$(top_STAMPS)/finish.done,\
     DNLC_ECO_BASE_DRC=$(top_WORK)/reports/asap7/dnlc_top/base/5_route_drc.rpt,\
   $(top_ECO) do-6_report do-gds))
 
+# A second round on the routed result of the first, which routes only the
+# nets that it changes (flow/dnlc_top/eco2.tcl), written as the variant
+# eco2. It reads the clock items from sign-off's report of the first
+# round, which this make writes into a folder of its own.
+top_ECO_SIGNOFF = $(BUILD)/signoff/dnlc_top_eco/report.json
+$(top_ECO_SIGNOFF): $(top_STAMPS)/eco.done
+	signoff run signoff/dnlc_top.toml -D variant=eco -D bank_variant=$(BANK_ABSTRACT_VARIANT) \
+	  --out $(dir $@) -j $(or $(SIGNOFF_JOBS),8) || test -s $@
+
+top_ECO2 = FLOW_VARIANT=eco2 DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5
+$(eval $(call stage,top,eco2,ECO,$(top_STAMPS)/eco.done,\
+  flow/lib/eco.tcl flow/lib/eco_slew.tcl flow/lib/eco_stage.tcl flow/lib/clock_leaves.tcl $(top_DIR)/eco2.tcl $(top_SDC_ALL) $(top_ECO_SIGNOFF),$(TOOL_ROAD),\
+  $(top_ECO2) run RUN_SCRIPT=$(top_DIR)/eco2.tcl RUN_LOG_NAME_STEM=6_eco \
+    DNLC_ECO_BASE=$(top_WORK)/results/asap7/dnlc_top/eco DNLC_ECO_SIGNOFF_REPORT=$(abspath $(top_ECO_SIGNOFF)) \
+    DNLC_ECO_BASE_DRC=$(top_WORK)/reports/asap7/dnlc_top/eco/6_eco_drc.rpt,\
+  $(top_ECO2) do-6_report do-gds))
+
 # -----------------------------------------------------------------------------
 # Checks and pictures
 # -----------------------------------------------------------------------------
