@@ -53,20 +53,24 @@ proc eco2_failing_items {report group} {
   set channel [open $report]
   set text [read $channel]
   close $channel
-  set items {}
-  # Each item is {"name": "...", "status": "...", "text": "..."}
-  set start [string first "\"$group\": \{" $text]
-  if {$start < 0} {
+  # The group's object runs from its key to the next key at its depth
+  if {![regexp -indices "\n  \"$group\": \\\{" $text span]} {
     error "eco: no group $group in $report"
   }
-  set end [string first "\"items\": \[" $text $start]
-  set close [string first "\]" $text $end]
-  set body [string range $text $end $close]
-  foreach {all name status item} [regexp -all -inline {\{"name": "([^"]*)", "status": "([^"]*)", "text": "([^"]*)"\}} $body] {
+  set start [lindex $span 1]
+  set end [string length $text]
+  if {[regexp -indices -start $start {\n  "[a-z_]+": \{} $text next]} {
+    set end [lindex $next 0]
+  }
+  set body [string range $text $start $end]
+  set items {}
+  foreach {all name status item} [regexp -all -inline \
+      {\{\s*"name":\s*"([^"]*)",\s*"status":\s*"([^"]*)",\s*"text":\s*"([^"]*)"\s*\}} $body] {
     if {$status eq "fail"} {
       lappend items [list $name $item]
     }
   }
+  puts "eco: [llength $items] failing items of $group in [file tail $report]"
   return $items
 }
 
