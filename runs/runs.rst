@@ -41,6 +41,7 @@ top_route_10      dnlc_top   route   -30.7       -128.4     -12.3   0         0 
 top_route_10 E    dnlc_top   eco     -1.7        -1.7       6.9     0         0      94,917 die        f64df19
 top_route_11      dnlc_top   final   -36.8       -305.1     -5.0    0         0      94,917 die        e1edb75, 67f526e
 top_route_12      dnlc_top   eco     -29.1       -837.4     8.6     0         0      94,917 die        c1c600f, a9c3481
+top_route_12 R2   dnlc_top   eco2    9.1         0.0        10.0    0         1,520  94,917 die        2082b63
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
 For top_route_2 the WNS and hold are the flow's estimates after the repair
@@ -84,3 +85,6 @@ top_route_12 is built from synthesis with the bank views of commit c1c600f
 and judged by a full sign-off after its ECO stage of commit a9c3481 (SIGNOFF
 FAIL: clocks; open: slack): the WNS and TNS are setup at SS, the hold that
 at FF; its overflow is that of its global route.
+top_route_12 R2 is the second ECO round on it: WNS, TNS and hold are the
+round's own estimate before its route, and its DRC the 1,520 markers at which
+the route stalled after DRT-1231; it has no result.

@@ -37,7 +37,8 @@ The router laid the changed nets over the wires of nets that it was not
 routing, and did not move those. The top's ECO stage therefore drops the
 wires of every signal net after its repair and routes the whole top again
 from the incremental global route's guides (commit 93e3d4f); the bank's
-stage is unchanged.
+stage is unchanged. Section 7 finds the cause behind this: the restart
+after DRT-1231.
 
 1.2 The banks' timing views
 ---------------------------
@@ -161,6 +162,12 @@ a9c3481):
    figures: 55,517 placed cells, 8,804.9 um2 of cells, 825,213 um of wire,
      666,398 vias, clock latency 633.1 ps (SS), power 273.5 mW (macros 236.3 mW)
 
+With the pending list of commit 56bf683 (the stale electrical row removed,
+a row for the two clock items), ``signoff run ... --only
+clocks,electrical,slack`` into a folder of its own gives electrical PASS
+and slack and clocks OPEN (SIGNOFF PARTIAL, since the other groups were
+left out); the full run's other 26 groups passed.
+
 The setup miss runs from the fill queue's ``read_pointer`` through a
 buffer tree of four levels (a BUFx2 drives 27 loads, the last BUFx6f 72)
 into the read header's multiplexers; the capture register sits behind the
@@ -263,3 +270,42 @@ signed off (section 3); the maps of the signing run replace them.
 - ``clk`` across the hierarchy, 114.3 ps at SS: the miss table's entry
   groups late (three tree levels below gates whose 90 registers spread over
   100 um), the invalidation port's copy 1 early.
+
+7 Second ECO round: the route's restart after DRT-1231
+======================================================
+
+Commit 158b1dc adds a second round (``make -f flow/flow.mk eco2-top``,
+variant eco2, ``flow/dnlc_top/eco2.tcl``) on the routed result of the
+first: repair on its extracted parasitics, the clock items read from
+sign-off's report of the first round (commit 2082b63 reads its indented
+form), and a route of only the changed nets. Its run (12 threads, 29
+minutes) sized the worst clock-slew leaf's driver up (``BUFx8`` to
+``BUFx10``), put one ``BUFx4f`` ahead of the early port registers' leaf,
+sized 53 slew drivers, and reached setup +9.14 ps and hold +10.01 ps in
+its own timing with 42 cells added and 178 resized or moved (505 nets to
+route). Its detailed route stopped with DRT-1231 on one pin in its first
+pass, started again, and ended at 1,520 markers; the stage stopped there,
+without a result.
+
+The count at which each ECO route of the top stalled is the count that its
+first start had reached when DRT-1231 stopped it:
+
+================================  ===========================  ===============
+ECO route                         first start stopped at       end
+================================  ===========================  ===============
+top_route_10, changed nets        10% of pass 0, 0 markers     0 markers
+top_route_11, changed nets        90% of pass 0, 6,544         6,544 (64 passes)
+top_route_12, whole top           no DRT-1231                  0 markers
+top_route_12 round 2, changed     60% of pass 0, 1,520         1,520
+================================  ===========================  ===============
+
+The markers that the first start leaves when DRT-1231 stops it stay in
+that session's router, whatever is routed again after it (section 1.1:
+dropping the wires of every net at a marker came back to the same 6,544),
+so the restart of ``eco_detailed_route`` in the same session cannot clear
+them. The whole-top route of the first round avoided the stall only
+because its route met no DRT-1231. Next: keep the incremental route, and
+either find the pins without access before the route (and move the new
+cells that cover them), or write the database after DRT-1231 and route in
+a new session.
+

@@ -14,7 +14,11 @@
 # The clock items are read from sign-off's report of the first round
 # (DNLC_ECO_SIGNOFF_REPORT): the driver of the worst clock-slew pin's net
 # is sized up one step, and the leaf of the worst early port register gets
-# one buffer ahead of it.
+# one buffer ahead of it. Its one run (run top_route_12, round 2) stopped
+# in its route: DRT-1231 stopped the route's first start at 1,520 markers,
+# and the restart in the same session ended at exactly those; the route
+# needs the pins without access found before it, or a session of its own
+# after DRT-1231.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] .. lib eco.tcl]

@@ -48,7 +48,9 @@ pointer into its read header). Hold is met in both modes at both corners
 (+8.6 ps at FF). Electrical (slew, capacitance), IR (1.26% against the
 top's 1.3%), DRC, LVS, routing, equivalence, gate-level simulation,
 crossings and power pass. Electrical failed only on its stale pending row,
-which is removed, and the clock items are listed in `signoff/pending`.
+which is removed; with the clock items listed in `signoff/pending`, a run
+of the clocks, electrical and slack groups alone gives electrical PASS and
+slack and clocks OPEN.
 
 Of the exit criteria, the combined static drop on the assembled top is met
 at 1.25 times the virus power (`make ir-combined` on run top_route_12:
@@ -101,18 +103,24 @@ configuration of commit a9c3481), unless a row names another run.
   a weak four-level buffer tree into `read_header`, whose register is
   clocked 49 ps before the launching one. The ECO stage read that class as
   met (+6.75 ps) on the parasitics of the route that it then dropped; its
-  route of the whole top from new guides changed it. Next: a second ECO
-  round on the routed result that routes only its own changed nets.
+  route of the whole top from new guides changed it. The second round read
+  +9.14 ps on the routed result before its route stalled (next item).
 - The top's clock items (`signoff/pending`): clock slew 61.3 ps at TT on 7
   pins of one leaf of `u_miss_table/g_entry[8]` and port skew 47.9 ps at
   SS on 3 registers of `u_inv_in/g_copy[1]`, both after the ECO stage's
   route laid the clock nets again (top_route_11 met them).
-- Why the ECO stage's route of the changed nets alone stalled on
-  top_route_11 is found (`runs/top_route_12.rst`, section 1.1): 4,812 of its
-  6,544 markers lay between a re-routed net and an untouched wire that the
-  router did not move. Routing the whole top again avoids it but changes
-  the timing that the repair aimed at; a change set as small as
-  top_route_10's (673 cells) routed incrementally without a marker.
+- Why the ECO stage's route of the changed nets stalls is found
+  (`runs/top_route_12.rst`, sections 1.1 and 7): when DRT-1231 (a pin
+  without access) stops the route's first start, the markers reached by
+  then stay in that session's router, and the restart ends at exactly that
+  count (6,544 on top_route_11, 1,520 on the second ECO round of
+  top_route_12, 0 on top_route_10, whose first start stopped at 0). The
+  first round now routes the whole top, which met no DRT-1231 but moves
+  the timing the repair aimed at. The second round (`make -f flow/flow.mk
+  eco2-top`, variant eco2) repairs the routed result and mends the two
+  clock items from sign-off's report; its one run stalled so at 1,520
+  markers. Next: find the pins without access before the route, or route in
+  a session of its own after DRT-1231.
 - The stage's own timing session reads the miss port's output budgets
   about 34 ps tighter than sign-off (run top_route_11), with both corners
   loaded in one session, and so over-repairs them.
@@ -203,8 +211,10 @@ NUM_CORES=12 SIGNOFF_JOBS=12`.
 
 Other targets: `make bench`, `make mutants`, `make model` (Murphi, outside
 CI), and the stage targets of `flow/flow.mk` (`synth-bank` to `finish-bank`,
-`eco-bank`, `abstract-bank`, `synth-top` to `finish-top`, `eco-top`). Both
-ECO stages write the variant `eco`. The chain signs the bank's base run
+`eco-bank`, `abstract-bank`, `synth-top` to `finish-top`, `eco-top`,
+`eco2-top`). Both levels' ECO stages write the variant `eco`; the top's
+second round writes `eco2` and first signs `eco` into
+`build/signoff/dnlc_top_eco` to read its clock items. The chain signs the bank's base run
 unless `BANK_ABSTRACT_VARIANT=eco` is given, and then the `[files]` of
 `signoff/dnlc_bank.toml` must name the variant too. The top is signed from
 its ECO variant (`TOP_VARIANT=eco`, the sign-off variable `variant`), and
