@@ -304,8 +304,20 @@ that session's router, whatever is routed again after it (section 1.1:
 dropping the wires of every net at a marker came back to the same 6,544),
 so the restart of ``eco_detailed_route`` in the same session cannot clear
 them. The whole-top route of the first round avoided the stall only
-because its route met no DRT-1231. Next: keep the incremental route, and
-either find the pins without access before the route (and move the new
-cells that cover them), or write the database after DRT-1231 and route in
-a new session.
+because its route met no DRT-1231.
+
+Two trials by hand (not in the repository), in a separate variant folder:
+the second round's stage, unchanged up to its route (the same 42 cells
+added and 178 resized or moved), wrote its database and guides ahead of the
+route. A route of them in a session of its own (12 threads) stopped again
+with DRT-1231, at the same pin (``u_miss_table/g_entry[29].u_match/_153_/A``,
+an unchanged cell on the unchanged net ``g_entry[29].key[6]``) at 60% of
+its first pass. A second session of its own, with that net's wires
+dropped first, met no DRT-1231 and routed to no marker in five passes
+(2,794, 246, 175, 6, 0 markers; 26 minutes). The incremental route of a
+small change set therefore works once the net at the pin without access
+is routed with the rest from the start, in a session whose router has not
+stopped. Next: in the stage, route in a session of its own and, after
+DRT-1231, drop the named nets' wires in the database from before the
+route and route again in a new session; then sign the second round.
 

@@ -119,8 +119,10 @@ configuration of commit a9c3481), unless a row names another run.
   the timing the repair aimed at. The second round (`make -f flow/flow.mk
   eco2-top`, variant eco2) repairs the routed result and mends the two
   clock items from sign-off's report; its one run stalled so at 1,520
-  markers. Next: find the pins without access before the route, or route in
-  a session of its own after DRT-1231.
+  markers. A trial by hand routed the same change set to no marker in a
+  session of its own once the net at the pin without access had lost its
+  wires (record section 7). Next: route so in the stage, then sign the
+  second round.
 - The stage's own timing session reads the miss port's output budgets
   about 34 ps tighter than sign-off (run top_route_11), with both corners
   loaded in one session, and so over-repairs them.
