@@ -93,14 +93,19 @@ section = awk -v want='$(1)' '/^\# -+$$/ { ruled = NR; next } \
 
 # $(1) block, $(2) stage, $(3) config section, $(4) stamps of earlier stages,
 # $(5) files read, $(6) tool version command, $(7) ORFS targets and settings,
-# $(8) and $(9) those of further ORFS runs, if any
-define stage
+# $(8) and $(9) those of further ORFS runs, if any. stage_hash alone is the
+# hash rule, for a stage whose runs are written out by hand.
+define stage_hash
 $$($(1)_STAMPS)/$(2).hash: FORCE $(4) $(5)
 	@mkdir -p $$(@D)
 	@{ $$(call section,$(3),$$($(1)_DIR)/config.mk); \
 	   cat $(4) $(5) /dev/null; $(6); \
 	   echo '$$(FLOW_DONT_USE) $$($(1)_SDC) $(7) $(8) $(9)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define stage
+$(call stage_hash,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(9))
 
 $$($(1)_STAMPS)/$(2).done: $$($(1)_STAMPS)/$(2).hash
 	$$($(1)_ORFS) $(7)
@@ -244,19 +249,40 @@ $(eval $(call stage,top,eco,ECO,$(top_STAMPS)/finish.done,\
 # A second round on the routed result of the first, which routes only the
 # nets that it changes (flow/dnlc_top/eco2.tcl), written as the variant
 # eco2. It reads the clock items from sign-off's report of the first
-# round, which this make writes into a folder of its own.
+# round, which this make writes into a folder of its own. The round ends
+# ahead of its detailed route, which runs in sessions of its own
+# (flow/dnlc_top/eco2_route.tcl): after DRT-1231 a session ends, and the
+# next starts again from the round's database with the nets of the pins
+# without access dropped, up to top_ECO2_ROUTES sessions.
 top_ECO_SIGNOFF = $(BUILD)/signoff/dnlc_top_eco/report.json
 $(top_ECO_SIGNOFF): $(top_STAMPS)/eco.done
 	signoff run signoff/dnlc_top.toml -D variant=eco -D bank_variant=$(BANK_ABSTRACT_VARIANT) \
 	  --out $(dir $@) -j $(or $(SIGNOFF_JOBS),8) || test -s $@
 
-top_ECO2 = FLOW_VARIANT=eco2 DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5
-$(eval $(call stage,top,eco2,ECO,$(top_STAMPS)/eco.done,\
-  flow/lib/eco.tcl flow/lib/eco_slew.tcl flow/lib/eco_stage.tcl flow/lib/clock_leaves.tcl $(top_DIR)/eco2.tcl $(top_SDC_ALL) $(top_ECO_SIGNOFF),$(TOOL_ROAD),\
-  $(top_ECO2) run RUN_SCRIPT=$(top_DIR)/eco2.tcl RUN_LOG_NAME_STEM=6_eco \
-    DNLC_ECO_BASE=$(top_WORK)/results/asap7/dnlc_top/eco DNLC_ECO_SIGNOFF_REPORT=$(abspath $(top_ECO_SIGNOFF)) \
-    DNLC_ECO_BASE_DRC=$(top_WORK)/reports/asap7/dnlc_top/eco/6_eco_drc.rpt,\
-  $(top_ECO2) do-6_report do-gds))
+top_ECO2 = FLOW_VARIANT=eco2 DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5 \
+           DNLC_ECO_CLOCK_SPREAD_PS=94
+top_ECO2_ROUTES  = 4
+top_ECO2_RESULTS = $(top_WORK)/results/asap7/dnlc_top/eco2
+top_ECO2_PRE     = $(top_ECO2) run RUN_SCRIPT=$(top_DIR)/eco2.tcl RUN_LOG_NAME_STEM=6_eco \
+  DNLC_ECO_BASE=$(top_WORK)/results/asap7/dnlc_top/eco DNLC_ECO_SIGNOFF_REPORT=$(abspath $(top_ECO_SIGNOFF)) \
+  DNLC_ECO_BASE_DRC=$(top_WORK)/reports/asap7/dnlc_top/eco/6_eco_drc.rpt
+top_ECO2_ROUTE   = $(top_ECO2) run RUN_SCRIPT=$(top_DIR)/eco2_route.tcl
+$(eval $(call stage_hash,top,eco2,ECO,$(top_STAMPS)/eco.done,\
+  flow/lib/eco.tcl flow/lib/eco_slew.tcl flow/lib/eco_stage.tcl flow/lib/clock_leaves.tcl $(top_DIR)/eco2.tcl $(top_DIR)/eco2_route.tcl $(top_SDC_ALL) $(top_ECO_SIGNOFF),$(TOOL_ROAD),\
+  $(top_ECO2_PRE),$(top_ECO2_ROUTE) $(top_ECO2_ROUTES),$(top_ECO2) do-6_report do-gds))
+
+# Attempt n of the route logs to 6_eco_route<n>.log
+$(top_STAMPS)/eco2.done: $(top_STAMPS)/eco2.hash
+	$(top_ORFS) $(top_ECO2_PRE)
+	@for attempt in $$(seq 1 $(top_ECO2_ROUTES)); do \
+	  if $(top_ORFS) $(top_ECO2_ROUTE) RUN_LOG_NAME_STEM=6_eco_route$$attempt; then exit 0; fi; \
+	  test -e $(top_ECO2_RESULTS)/6_eco_route.retry || exit 1; \
+	done; echo "eco: detailed route stopped with DRT-1231 in $(top_ECO2_ROUTES) sessions"; exit 1
+	$(top_ORFS) $(top_ECO2) do-6_report do-gds
+	cp $< $@
+
+.PHONY: eco2-top
+eco2-top: $(top_STAMPS)/eco2.done
 
 # -----------------------------------------------------------------------------
 # Checks and pictures

@@ -14,11 +14,15 @@
 # The clock items are read from sign-off's report of the first round
 # (DNLC_ECO_SIGNOFF_REPORT): the driver of the worst clock-slew pin's net
 # is sized up one step, and the leaf of the worst early port register gets
-# one buffer ahead of it. Its one run (run top_route_12, round 2) stopped
+# one buffer ahead of it. Its first run (run top_route_12, round 2) stopped
 # in its route: DRT-1231 stopped the route's first start at 1,520 markers,
-# and the restart in the same session ended at exactly those; the route
-# needs the pins without access found before it, or a session of its own
-# after DRT-1231.
+# and the restart in the same session ended at exactly those, since the
+# markers reached before DRT-1231 stay in that session's router. This
+# stage therefore ends ahead of the detailed route, with the database and
+# the guides written, and flow/dnlc_top/eco2_route.tcl routes them in
+# sessions of their own, each after DRT-1231 starting again from this
+# database with the named nets' wires dropped (a trial on the same change
+# set routed so to no marker in 5 passes).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] .. lib eco.tcl]
@@ -32,6 +36,7 @@ proc eco_upsize_slew_drivers {limit margin} {
   set ::eco2_sized [dict create]
   eco2_clock_slew $::env(DNLC_ECO_SIGNOFF_REPORT)
   eco2_port_skew $::env(DNLC_ECO_SIGNOFF_REPORT) BUFx4f_ASAP7_75t_L
+  eco2_clock_spread clk $::env(DNLC_ECO_CLOCK_SPREAD_PS) BUFx4f_ASAP7_75t_L
   return [eco_size_slew_drivers $limit $margin]
 }
 
@@ -147,6 +152,170 @@ proc eco2_port_skew {report buffer_master} {
     clock_insert_chain [$leaf_inst findITerm A] 1 $master clkbuf_eco
     puts "eco: port skew [expr {$skew * 1000}] ps at $inst_name ($name, early): one $buffer_master ahead of leaf [$leaf_inst getName]"
   }
+}
+
+# The stage's detailed route is replaced by writing the routed-to-guides
+# database, its guides and the constraints of the session; the route runs
+# in sessions of its own (eco2_route.tcl), which read no constraints
+rename eco_detailed_route {}
+proc eco_detailed_route {block attempts args} {
+  write_db $::env(RESULTS_DIR)/6_eco_pre_dr.odb
+  write_guides $::env(RESULTS_DIR)/6_eco_pre_dr.guide
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
+  file delete -force $::env(RESULTS_DIR)/6_eco_route_drop.txt \
+    $::env(RESULTS_DIR)/6_eco_route.retry $::env(RESULTS_DIR)/6_1_fill.odb
+  puts "eco: database and guides written ahead of the detailed route"
+  exit 0
+}
+
+# -----------------------------------------------------------------------------
+# Clock arrival spread of the top's registers
+# -----------------------------------------------------------------------------
+
+# Flat timing of run top_route_12 read clk's late arrivals across the
+# hierarchy spread over 114.3 ps at SS (limit 100 ps), all of it in the
+# top's own registers (624.3 to 738.6 ps; each bank's registers lie from
+# 659 ps on, inside that range): 205 leaves with 1,552 registers lie more
+# than 95 ps ahead of the latest top register, the miss table's entry 23.
+# The early side is delayed: walking the tree from the clock port, each
+# node (a buffer, inverter or clock gate) whose registers all lie ahead of
+# the window, and that can be delayed as a whole without passing its
+# latest register beyond the latest of all, gets buffers ahead of its
+# input; otherwise its children are looked at. A node with anything but a
+# register below it (a bank's clock pin, an SRAM) is not delayed, so the
+# banks' own registers keep their arrival. The late arrivals are those of
+# the session, whose slowest corner gives them.
+
+# Tree below a net: records each node and returns {min max fixed} of the
+# late arrivals of the registers below it
+proc eco2_tree_walk {net} {
+  set low 1e30
+  set high -1e30
+  set fixed 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [$iterm getMTerm]
+    set pin_name [$pin getName]
+    if {([string match BUF* $master] || [string match INV* $master]) && $pin_name eq "A"} {
+      set out [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && $pin_name eq "CLK"} {
+      set out [[$inst findITerm GCLK] getNet]
+    } elseif {([string match SDF* $master] || [string match DFF* $master]) && $pin_name eq "CLK"} {
+      set late [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+      if {[string is double -strict $late]} {
+        set low [expr {min($low, $late)}]
+        set high [expr {max($high, $late)}]
+      }
+      continue
+    } elseif {[string match clkload* [$inst getName]]} {
+      continue
+    } else {
+      set fixed 1
+      continue
+    }
+    if {$out eq "NULL"} {
+      continue
+    }
+    lassign [eco2_tree_walk $out] node_low node_high node_fixed
+    dict set ::eco2_nodes [$inst getName] \
+      [list $iterm $node_low $node_high $node_fixed [$out getName]]
+    dict lappend ::eco2_children [$net getName] [$inst getName]
+    set low [expr {min($low, $node_low)}]
+    set high [expr {max($high, $node_high)}]
+    set fixed [expr {$fixed || $node_fixed}]
+  }
+  return [list $low $high $fixed]
+}
+
+# Delays, from the top of the tree down, the nodes below net whose
+# registers lie ahead of the window [low, high]; upstream is the delay
+# already added above them
+proc eco2_tree_delay {net upstream low high master} {
+  if {![dict exists $::eco2_children $net]} {
+    return
+  }
+  foreach name [dict get $::eco2_children $net] {
+    lassign [dict get $::eco2_nodes $name] iterm node_low node_high fixed out
+    set need [expr {$low - $node_low - $upstream}]
+    if {$node_low > 1e29 || $need <= 0} {
+      continue
+    }
+    set room [expr {$fixed ? 0 : $high - $node_high - $upstream}]
+    set count [expr {int(ceil($need / $::eco2_step))}]
+    if {$count * $::eco2_step <= $room} {
+      if {!$::eco2_step_measured} {
+        eco2_measure_step $iterm $master
+        set count [expr {int(ceil($need / $::eco2_step))}]
+        if {$count > 1} {
+          clock_insert_chain $iterm [expr {$count - 1}] $master clkbuf_spread
+        }
+      } else {
+        clock_insert_chain $iterm $count $master clkbuf_spread
+      }
+      incr ::eco2_spread_added $count
+      incr ::eco2_spread_nodes
+      puts [format "eco: clock spread: %d %s ahead of %s (registers %.1f to %.1f ps, %.1f ps short)" \
+        $count $master $name [expr {$node_low + $upstream}] [expr {$node_high + $upstream}] $need]
+      continue
+    }
+    if {[dict exists $::eco2_children $out]} {
+      eco2_tree_delay $out $upstream $low $high $master
+    } else {
+      puts [format "eco: clock spread: %s left (registers %.1f to %.1f ps, %.1f ps short, %.1f ps room)" \
+        $name [expr {$node_low + $upstream}] [expr {$node_high + $upstream}] $need $room]
+      incr ::eco2_spread_left
+    }
+  }
+}
+
+# The first buffer measures the delay that one adds, at a register below it
+proc eco2_measure_step {iterm master} {
+  set inst [$iterm getInst]
+  set probe [lindex [clock_net_registers [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]] 0]
+  if {$probe eq ""} {
+    set probe $iterm
+  }
+  set pin [get_pins "[[$probe getInst] getName]/[[$probe getMTerm] getName]"]
+  set before [get_property $pin arrival_max_rise]
+  clock_insert_chain $iterm 1 $master clkbuf_spread
+  set step [expr {[get_property $pin arrival_max_rise] - $before}]
+  if {$step <= 1.0} {
+    error "eco: clock spread: a buffer ahead of [$inst getName] added $step ps"
+  }
+  puts [format "eco: clock spread: one %s adds %.1f ps at %s" [$master getName] $step [get_full_name $pin]]
+  set ::eco2_step $step
+  set ::eco2_step_measured 1
+}
+
+proc eco2_clock_spread {clock_name spread buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set port [$block findBTerm $clock_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "eco: clock spread: no clock port $clock_name"
+  }
+  set ::eco2_nodes [dict create]
+  set ::eco2_children [dict create]
+  lassign [eco2_tree_walk [$port getNet]] low high fixed
+  if {$low > 1e29} {
+    error "eco: clock spread: no register below $clock_name"
+  }
+  set window_low [expr {$high - $spread}]
+  puts [format "eco: clock spread: %s registers from %.1f to %.1f ps (%.1f ps, aim %.1f ps), %d nodes" \
+    $clock_name $low $high [expr {$high - $low}] $spread [dict size $::eco2_nodes]]
+  set ::eco2_step 15.0
+  set ::eco2_step_measured 0
+  set ::eco2_spread_added 0
+  set ::eco2_spread_nodes 0
+  set ::eco2_spread_left 0
+  eco2_tree_delay [[$port getNet] getName] 0.0 $window_low $high $master
+  puts [format "eco: clock spread: %d buffers ahead of %d nodes, %d nodes left, %.1f ps a buffer" \
+    $::eco2_spread_added $::eco2_spread_nodes $::eco2_spread_left $::eco2_step]
 }
 
 source_env_var_if_exists PLATFORM_TCL
