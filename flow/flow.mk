@@ -259,8 +259,7 @@ $(top_ECO_SIGNOFF): $(top_STAMPS)/eco.done
 	signoff run signoff/dnlc_top.toml -D variant=eco -D bank_variant=$(BANK_ABSTRACT_VARIANT) \
 	  --out $(dir $@) -j $(or $(SIGNOFF_JOBS),8) || test -s $@
 
-top_ECO2 = FLOW_VARIANT=eco2 DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5 \
-           DNLC_ECO_CLOCK_SPREAD_PS=94
+top_ECO2 = FLOW_VARIANT=eco2 DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5
 top_ECO2_ROUTES  = 4
 top_ECO2_RESULTS = $(top_WORK)/results/asap7/dnlc_top/eco2
 top_ECO2_PRE     = $(top_ECO2) run RUN_SCRIPT=$(top_DIR)/eco2.tcl RUN_LOG_NAME_STEM=6_eco \
@@ -271,18 +270,52 @@ $(eval $(call stage_hash,top,eco2,ECO,$(top_STAMPS)/eco.done,\
   flow/lib/eco.tcl flow/lib/eco_slew.tcl flow/lib/eco_stage.tcl flow/lib/clock_leaves.tcl $(top_DIR)/eco2.tcl $(top_DIR)/eco2_route.tcl $(top_SDC_ALL) $(top_ECO_SIGNOFF),$(TOOL_ROAD),\
   $(top_ECO2_PRE),$(top_ECO2_ROUTE) $(top_ECO2_ROUTES),$(top_ECO2) do-6_report do-gds))
 
-# Attempt n of the route logs to 6_eco_route<n>.log
+# The route sessions of a round: $(1) its ORFS settings, $(2) its results.
+# Attempt n logs to 6_eco_route<n>.log.
+define eco_route_sessions
+@for attempt in $$(seq 1 $(top_ECO2_ROUTES)); do \
+  if $(top_ORFS) $(1) RUN_LOG_NAME_STEM=6_eco_route$$attempt; then exit 0; fi; \
+  test -e $(2)/6_eco_route.retry || exit 1; \
+done; echo "eco: detailed route stopped with DRT-1231 in $(top_ECO2_ROUTES) sessions"; exit 1
+endef
+
 $(top_STAMPS)/eco2.done: $(top_STAMPS)/eco2.hash
 	$(top_ORFS) $(top_ECO2_PRE)
-	@for attempt in $$(seq 1 $(top_ECO2_ROUTES)); do \
-	  if $(top_ORFS) $(top_ECO2_ROUTE) RUN_LOG_NAME_STEM=6_eco_route$$attempt; then exit 0; fi; \
-	  test -e $(top_ECO2_RESULTS)/6_eco_route.retry || exit 1; \
-	done; echo "eco: detailed route stopped with DRT-1231 in $(top_ECO2_ROUTES) sessions"; exit 1
+	$(call eco_route_sessions,$(top_ECO2_ROUTE),$(top_ECO2_RESULTS))
 	$(top_ORFS) $(top_ECO2) do-6_report do-gds
 	cp $< $@
 
 .PHONY: eco2-top
 eco2-top: $(top_STAMPS)/eco2.done
+
+# A third round (flow/dnlc_top/eco3.tcl: eco2.tcl's round with the
+# constraints read again after the parasitics, so that the port budgets
+# count from the register that sign-off counts them from) on the routed
+# result of the second, with sign-off's report of the second, written as
+# the variant eco3. Its route runs as the second round's.
+top_ECO2_SIGNOFF = $(BUILD)/signoff/dnlc_top_eco2/report.json
+$(top_ECO2_SIGNOFF): $(top_STAMPS)/eco2.done
+	signoff run signoff/dnlc_top.toml -D variant=eco2 -D bank_variant=$(BANK_ABSTRACT_VARIANT) \
+	  --out $(dir $@) -j $(or $(SIGNOFF_JOBS),8) || test -s $@
+
+top_ECO3 = FLOW_VARIANT=eco3 DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5
+top_ECO3_RESULTS = $(top_WORK)/results/asap7/dnlc_top/eco3
+top_ECO3_PRE     = $(top_ECO3) run RUN_SCRIPT=$(top_DIR)/eco3.tcl RUN_LOG_NAME_STEM=6_eco \
+  DNLC_ECO_BASE=$(top_ECO2_RESULTS) DNLC_ECO_SIGNOFF_REPORT=$(abspath $(top_ECO2_SIGNOFF)) \
+  DNLC_ECO_BASE_DRC=$(top_WORK)/reports/asap7/dnlc_top/eco2/6_eco_drc.rpt
+top_ECO3_ROUTE   = $(top_ECO3) run RUN_SCRIPT=$(top_DIR)/eco2_route.tcl
+$(eval $(call stage_hash,top,eco3,ECO,$(top_STAMPS)/eco2.done,\
+  flow/lib/eco.tcl flow/lib/eco_slew.tcl flow/lib/eco_stage.tcl flow/lib/clock_leaves.tcl $(top_DIR)/eco2.tcl $(top_DIR)/eco3.tcl $(top_DIR)/eco2_route.tcl $(top_SDC_ALL) $(top_ECO2_SIGNOFF),$(TOOL_ROAD),\
+  $(top_ECO3_PRE),$(top_ECO3_ROUTE) $(top_ECO2_ROUTES),$(top_ECO3) do-6_report do-gds))
+
+$(top_STAMPS)/eco3.done: $(top_STAMPS)/eco3.hash
+	$(top_ORFS) $(top_ECO3_PRE)
+	$(call eco_route_sessions,$(top_ECO3_ROUTE),$(top_ECO3_RESULTS))
+	$(top_ORFS) $(top_ECO3) do-6_report do-gds
+	cp $< $@
+
+.PHONY: eco3-top
+eco3-top: $(top_STAMPS)/eco3.done
 
 # -----------------------------------------------------------------------------
 # Checks and pictures

@@ -36,7 +36,9 @@ proc eco_upsize_slew_drivers {limit margin} {
   set ::eco2_sized [dict create]
   eco2_clock_slew $::env(DNLC_ECO_SIGNOFF_REPORT)
   eco2_port_skew $::env(DNLC_ECO_SIGNOFF_REPORT) BUFx4f_ASAP7_75t_L
-  eco2_clock_spread clk $::env(DNLC_ECO_CLOCK_SPREAD_PS) BUFx4f_ASAP7_75t_L
+  if {[info exists ::env(DNLC_ECO_CLOCK_SPREAD_PS)] && $::env(DNLC_ECO_CLOCK_SPREAD_PS) ne ""} {
+    eco2_clock_spread clk $::env(DNLC_ECO_CLOCK_SPREAD_PS) BUFx4f_ASAP7_75t_L
+  }
   return [eco_size_slew_drivers $limit $margin]
 }
 
@@ -185,7 +187,16 @@ proc eco_detailed_route {block attempts args} {
 # input; otherwise its children are looked at. A node with anything but a
 # register below it (a bank's clock pin, an SRAM) is not delayed, so the
 # banks' own registers keep their arrival. The late arrivals are those of
-# the session, whose slowest corner gives them.
+# the session, whose slowest corner gives them. It runs only when
+# DNLC_ECO_CLOCK_SPREAD_PS gives the aim. Its one run (aim 94 ps, run
+# top_route_13) put 11 buffers ahead of 9 nodes, but the delayed registers
+# include those of the lookup and fill inputs, whose minimum input delay of
+# 0 counts from the mean arrival, and the hold repair then added 1,486
+# buffers; the incremental global route, around the routed wires of every
+# other net, sent 148 nets at the north edge's input ports on detours of
+# about 100 fF (setup -4.1 ns in the flow's final report). The spread is
+# left to the tree stage, whose gate balance (clock_balance_gates) works on
+# whole gates with a tolerance of 15 ps, not on leaves.
 
 # Tree below a net: records each node and returns {min max fixed} of the
 # late arrivals of the registers below it
@@ -260,7 +271,7 @@ proc eco2_tree_delay {net upstream low high master} {
       incr ::eco2_spread_added $count
       incr ::eco2_spread_nodes
       puts [format "eco: clock spread: %d %s ahead of %s (registers %.1f to %.1f ps, %.1f ps short)" \
-        $count $master $name [expr {$node_low + $upstream}] [expr {$node_high + $upstream}] $need]
+        $count [$master getName] $name [expr {$node_low + $upstream}] [expr {$node_high + $upstream}] $need]
       continue
     }
     if {[dict exists $::eco2_children $out]} {
