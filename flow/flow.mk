@@ -298,7 +298,8 @@ $(top_ECO2_SIGNOFF): $(top_STAMPS)/eco2.done
 	signoff run signoff/dnlc_top.toml -D variant=eco2 -D bank_variant=$(BANK_ABSTRACT_VARIANT) \
 	  --out $(dir $@) -j $(or $(SIGNOFF_JOBS),8) || test -s $@
 
-top_ECO3 = FLOW_VARIANT=eco3 DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5
+top_ECO3 = FLOW_VARIANT=eco3 DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5 \
+           DNLC_ECO_INPUT_SETUP_PS=15 DNLC_ECO_LIFT_SPREAD_PS=93 DNLC_ECO_SKEW_GATE_PS=20
 top_ECO3_RESULTS = $(top_WORK)/results/asap7/dnlc_top/eco3
 top_ECO3_PRE     = $(top_ECO3) run RUN_SCRIPT=$(top_DIR)/eco3.tcl RUN_LOG_NAME_STEM=6_eco \
   DNLC_ECO_BASE=$(top_ECO2_RESULTS) DNLC_ECO_SIGNOFF_REPORT=$(abspath $(top_ECO2_SIGNOFF)) \

@@ -25,6 +25,17 @@
 #   items are read with or without that key, and a group that is not
 #   passed but yields no failing item stops the round.
 #
+# It adds four things. The input budgets get a margin for flat timing
+# (eco3_input_setup_margin, below). The clock gates whose registers arrive
+# late are lifted one tree level (eco3_lift_late_gates, below). The clock
+# gates of registers that end failing setup paths, where hold allows, get
+# one buffer ahead (eco3_delay_capture_gates, below). And a setup
+# repair that RSZ-0074 stops (the incremental global route of a net
+# reaching only some of its pins, in the repair's rebuffering: a first
+# start of this round stopped so after 30 passes, 20.7 ps short) runs
+# again without buffering and cloning, which leaves sizing and threshold
+# swaps.
+#
 # eco2.tcl defines its procedures and then reads the database, the
 # constraints and the parasitics of the slow and then the fast corner; the
 # wrapper below acts once both corners' parasitics are in, after those
@@ -46,6 +57,37 @@ proc read_spef {args} {
   puts "eco: constraints read again after the parasitics"
   report_worst_slack -max
   report_worst_slack -min
+  eco3_input_setup_margin
+
+  # eco2.tcl's repair wrapper, which stops at RSZ-0074, and its clock
+  # items, which the lift joins
+  rename ::repair_timing {}
+  proc ::repair_timing {args} {
+    if {"-setup" in $args && "-skip_buffer_removal" ni $args} {
+      lappend args -skip_buffer_removal
+    }
+    if {[catch {uplevel 1 [list dnlc_repair_timing {*}$args]} message]} {
+      if {![string match *RSZ-0074* $message]} {
+        error $message
+      }
+      puts "eco: repair_timing $args stopped: $message"
+      if {"-setup" in $args && "-skip_buffering" ni $args} {
+        puts "eco: setup repair again without buffering and cloning"
+        uplevel 1 [list ::repair_timing {*}$args -skip_buffering -skip_gate_cloning]
+      }
+    }
+  }
+  rename ::eco_upsize_slew_drivers ::eco3_round2_clock_items
+  proc ::eco_upsize_slew_drivers {limit margin} {
+    if {[info exists ::env(DNLC_ECO_LIFT_SPREAD_PS)] && $::env(DNLC_ECO_LIFT_SPREAD_PS) ne ""} {
+      eco3_lift_late_gates clk $::env(DNLC_ECO_LIFT_SPREAD_PS)
+    }
+    if {[info exists ::env(DNLC_ECO_SKEW_GATE_PS)] && $::env(DNLC_ECO_SKEW_GATE_PS) ne ""} {
+      eco3_delay_capture_gates clk $::env(DNLC_ECO_SKEW_GATE_PS) $::env(DNLC_ECO_SETUP_MARGIN) \
+        $::env(DNLC_ECO_HOLD_MARGIN) BUFx4f_ASAP7_75t_L
+    }
+    return [eco3_round2_clock_items $limit $margin]
+  }
 
   proc ::eco2_failing_items {report group} {
     set channel [open $report]
@@ -74,6 +116,228 @@ proc read_spef {args} {
     puts "eco: [llength $items] failing items of $group ($group_status) in [file tail $report]"
     return $items
   }
+}
+
+# Flat timing across the hierarchy counts the port budgets from the mean
+# clock arrival over every register, the banks' included, which lie later
+# than the top's own: on run top_route_13 flat timing read the inputs 13
+# ps worse than sign-off (-28.3 against -15.3 ps at SS). The round's repair
+# sees the banks through their views, so the input budgets of clk get
+# DNLC_ECO_INPUT_SETUP_PS more in its session alone: the constraints as
+# read are written out, and their maximum input delays on clk are read
+# again with the margin added. Before the round writes its constraints,
+# they are read again as they are.
+proc eco3_input_setup_margin {} {
+  if {![info exists ::env(DNLC_ECO_INPUT_SETUP_PS)] || $::env(DNLC_ECO_INPUT_SETUP_PS) eq ""} {
+    return
+  }
+  set margin $::env(DNLC_ECO_INPUT_SETUP_PS)
+  set written $::env(RESULTS_DIR)/6_eco_constraints.sdc
+  eco3_write_sdc -no_timestamp $written
+  set channel [open $written]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set raised {}
+  foreach line $lines {
+    if {[regexp {^set_input_delay (\S+) (-clock \[get_clocks \{clk\}\] -max .*)$} $line -> value rest]} {
+      lappend raised "set_input_delay [expr {$value + $margin}] $rest"
+    }
+  }
+  if {$raised eq ""} {
+    error "eco: no maximum input delay on clk in $written"
+  }
+  set channel [open $::env(RESULTS_DIR)/6_eco_input_margin.sdc w]
+  puts $channel [join $raised "\n"]
+  close $channel
+  read_sdc $::env(RESULTS_DIR)/6_eco_input_margin.sdc
+  puts "eco: [llength $raised] maximum input delays on clk raised by $margin ps in this session"
+  report_worst_slack -max
+}
+
+# Flat timing of run top_route_13's second round read clk's late arrivals
+# across the hierarchy spread over 111.9 ps at SS (limit 100 ps), all of it
+# in the top's registers (628.0 to 739.9 ps; the banks' registers lie from
+# 659 to 722.5 ps). Delaying the early side cost 1,486 hold buffers at the
+# ports (eco2.tcl, clock spread). The late side is instead brought
+# forward: each clock gate of clk whose latest register arrives more than
+# spread ps after the earliest top register moves its clock pin one level
+# up the tree, onto the input of the buffer that drove it, as the tree
+# stage lifts the late gates of port registers (clock_lift_late_gates); a
+# buffer left without load is removed. A pass repeats while any gate stays
+# late. In an own session on the second round's result, with an aim of 93
+# ps, 15 gates moved (the miss table's entries 7, 8, 18, 20, 22, 23, 25, 27
+# and 31 and its history, the invalidation skid slots, the response
+# channel 2 distance register, two fill-queue header words) and the top's
+# registers spanned 628.0 to 719.8 ps, with setup unchanged and hold 20
+# endpoints short by up to 2.7 ps, which the hold repair then takes.
+proc eco3_register_lates {clock_name} {
+  set lates [dict create]
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock_name]] {
+    set inst [get_cells -of_objects $pin]
+    if {[get_property $inst is_memory] || [string match dnlc_* [get_property $inst ref_name]] || [string match fake* [get_property $inst ref_name]]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $late]} {
+      dict set lates [get_full_name $inst] $late
+    }
+  }
+  return $lates
+}
+
+proc eco3_lift_late_gates {clock_name spread {passes 3}} {
+  set block [ord::get_db_block]
+  set ::clock_pruned 0
+  set lifted [dict create]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set lates [eco3_register_lates $clock_name]
+    set values [dict values $lates]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set aim [expr {$low + $spread}]
+    puts [format "eco: lift pass %d: %s registers from %.1f to %.1f ps (%.1f ps, aim %.1f ps)" $pass $clock_name $low $high [expr {$high - $low}] $spread]
+    if {$high <= $aim} {
+      break
+    }
+    set moves 0
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set gclk [[$inst findITerm GCLK] getNet]
+      if {$gclk eq "NULL"} {
+        continue
+      }
+      set registers [clock_net_registers $gclk]
+      if {$registers eq ""} {
+        continue
+      }
+      set gate_high -1e30
+      set gate_low 1e30
+      foreach iterm $registers {
+        set name [string map {\\ ""} [[$iterm getInst] getName]]
+        if {![dict exists $lates $name]} {
+          continue
+        }
+        set late [dict get $lates $name]
+        set gate_high [expr {max($gate_high, $late)}]
+        set gate_low [expr {min($gate_low, $late)}]
+      }
+      if {$gate_high <= $aim} {
+        continue
+      }
+      set clk [$inst findITerm CLK]
+      set net [$clk getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        puts [format "eco: lift: %s registers to %.1f ps, not behind a buffer" [$inst getName] $gate_high]
+        continue
+      }
+      set upper [[[$driver getInst] findITerm A] getNet]
+      $clk disconnect
+      $clk connect $upper
+      clock_prune_unloaded $net
+      dict incr lifted [$inst getName]
+      incr moves
+      puts [format "eco: lift pass %d: %s (%d registers, %.1f to %.1f ps) up to %s" \
+        $pass [$inst getName] [llength $registers] $gate_low $gate_high [$upper getName]]
+    }
+    if {$moves == 0} {
+      break
+    }
+  }
+  puts [format "eco: %d clock gates lifted, %d levels in all, %d unloaded tree buffers removed" \
+    [dict size $lifted] [expr [join [concat 0 [dict values $lifted]] +]] $::clock_pruned]
+}
+
+# Setup that sizing alone leaves short: a first start of this round,
+# sizing and threshold swaps only after RSZ-0074, ended 1.0 ps short in
+# sign-off's terms, on inputs into registers that the tree clocks early
+# (rsp_ready into the response channels' head registers, 33 to 35 ps
+# ahead of the mean; inv_data into the invalidation port's copy 1). A clock
+# gate of clk whose registers end a failing setup path, and whose every
+# output keeps setup slack to the aim, gets one buffer ahead of its clock
+# pin. Its registers then capture later by the buffer's delay, taken as at
+# most DNLC_ECO_SKEW_GATE_PS in these checks, so the paths into them gain
+# it and those out of them lose it. The gate's enable must keep hold
+# slack; a register input (D) that would lose its hold slack must have
+# setup slack for the hold repair's buffers (twice the delay above the
+# aim): on the second round's result only key[32] of u_inv_in's copy 1
+# (hold 14.5 ps, setup 269.6 ps) stood in the way of its 125 registers. The
+# scan links into them (SI), at the earlier rounds' hold aim of 10 ps, and
+# the rest of the hold aim are left to the hold repair that follows. The
+# slacks are read before the repairs.
+proc eco3_delay_capture_gates {clock_name delay setup_margin hold_margin buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set delayed 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL" || [clock_of_pin $inst CLK] ne $clock_name} {
+      continue
+    }
+    set registers [clock_net_registers $gclk]
+    if {$registers eq ""} {
+      continue
+    }
+    set setup_in 1e30
+    set hold_in 1e30
+    set setup_out 1e30
+    # The gate's own enable is captured by its clock too
+    set enable [get_pins "[$inst getName]/ENA"]
+    set slack [get_property $enable slack_min]
+    if {[string is double -strict $slack]} {
+      set hold_in $slack
+    }
+    foreach iterm $registers {
+      set name [[$iterm getInst] getName]
+      set pin [get_pins -quiet "$name/D"]
+      if {[llength $pin]} {
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {[string is double -strict $setup]} {
+          set setup_in [expr {min($setup_in, $setup)}]
+        }
+        if {[string is double -strict $hold] && $hold < $delay
+            && !([string is double -strict $setup] && $setup >= 2 * $delay + $setup_margin)} {
+          set hold_in [expr {min($hold_in, $hold)}]
+        }
+      }
+      foreach pin_name {Q QN} {
+        set pin [get_pins -quiet "$name/$pin_name"]
+        if {[llength $pin]} {
+          set slack [get_property $pin slack_max]
+          if {[string is double -strict $slack]} {
+            set setup_out [expr {min($setup_out, $slack)}]
+          }
+        }
+      }
+    }
+    if {$setup_in >= $setup_margin} {
+      continue
+    }
+    if {$hold_in < $delay || $setup_out < $delay + $setup_margin} {
+      puts [format "eco: capture gate %s: setup in %.1f ps, left (hold in %.1f ps, setup out %.1f ps)" \
+        [$inst getName] $setup_in $hold_in $setup_out]
+      continue
+    }
+    clock_insert_chain [$inst findITerm CLK] 1 $master clkbuf_capture
+    incr delayed
+    puts [format "eco: capture gate %s (%d registers): setup in %.1f ps, hold in %.1f ps, setup out %.1f ps; one %s ahead" \
+      [$inst getName] [llength $registers] $setup_in $hold_in $setup_out $buffer_master]
+  }
+  puts "eco: $delayed clock gates of failing capture registers delayed"
+}
+
+rename write_sdc eco3_write_sdc
+proc write_sdc {args} {
+  if {[info exists ::env(DNLC_ECO_INPUT_SETUP_PS)] && $::env(DNLC_ECO_INPUT_SETUP_PS) ne ""} {
+    read_sdc $::env(DNLC_SDC_FILE)
+  }
+  eco3_write_sdc {*}$args
 }
 
 source [file join [file dirname [info script]] eco2.tcl]
