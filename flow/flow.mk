@@ -234,9 +234,10 @@ $(eval $(call stage,top,finish,Finishing,$(top_STAMPS)/route.done,\
   do-finish do-gds))
 
 # Timing repair on the routed top, written as the variant eco, as the bank's
-# above. The top is signed from this variant; TOP_VARIANT=base signs the
-# routed top without it.
-TOP_VARIANT ?= eco
+# above, and the rounds after it below (eco2 to eco4). The top is judged
+# from the last round's variant; TOP_VARIANT names another (base: the
+# routed top without any round).
+TOP_VARIANT ?= eco4
 top_FINAL   = $(top_WORK)/results/asap7/dnlc_top/$(TOP_VARIANT)
 top_ECO = FLOW_VARIANT=eco DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5 \
           DNLC_ECO_BANK_HOLD_PS=15
@@ -318,6 +319,38 @@ $(top_STAMPS)/eco3.done: $(top_STAMPS)/eco3.hash
 .PHONY: eco3-top
 eco3-top: $(top_STAMPS)/eco3.done
 
+# A fourth round, eco3.tcl's (through eco4.tcl) on the routed result of the
+# third with sign-off's report of the third, written as the variant eco4,
+# without the lift of late clock gates: the third round's 15 lifts, onto a
+# few upper nets, made those nets slower once routed, and clk's spread
+# across the hierarchy stayed at 114.1 ps at SS (the latest register, of
+# u_miss_table/g_entry[30], moved from 739.9 to 740.9 ps), where its own
+# session had read 91.8 ps; a fourth round would have put 24 more gates on
+# the same nets.
+top_ECO3_SIGNOFF = $(BUILD)/signoff/dnlc_top_eco3/report.json
+$(top_ECO3_SIGNOFF): $(top_STAMPS)/eco3.done
+	signoff run signoff/dnlc_top.toml -D variant=eco3 -D bank_variant=$(BANK_ABSTRACT_VARIANT) \
+	  --out $(dir $@) -j $(or $(SIGNOFF_JOBS),8) || test -s $@
+
+top_ECO4 = $(subst DNLC_ECO_LIFT_SPREAD_PS=93,DNLC_ECO_LIFT_SPREAD_PS=,$(subst FLOW_VARIANT=eco3,FLOW_VARIANT=eco4,$(top_ECO3)))
+top_ECO4_RESULTS = $(top_WORK)/results/asap7/dnlc_top/eco4
+top_ECO4_PRE     = $(top_ECO4) run RUN_SCRIPT=$(top_DIR)/eco4.tcl RUN_LOG_NAME_STEM=6_eco \
+  DNLC_ECO_BASE=$(top_ECO3_RESULTS) DNLC_ECO_SIGNOFF_REPORT=$(abspath $(top_ECO3_SIGNOFF)) \
+  DNLC_ECO_BASE_DRC=$(top_WORK)/reports/asap7/dnlc_top/eco3/6_eco_drc.rpt
+top_ECO4_ROUTE   = $(top_ECO4) run RUN_SCRIPT=$(top_DIR)/eco2_route.tcl
+$(eval $(call stage_hash,top,eco4,ECO,$(top_STAMPS)/eco3.done,\
+  flow/lib/eco.tcl flow/lib/eco_slew.tcl flow/lib/eco_stage.tcl flow/lib/clock_leaves.tcl $(top_DIR)/eco2.tcl $(top_DIR)/eco3.tcl $(top_DIR)/eco4.tcl $(top_DIR)/eco2_route.tcl $(top_SDC_ALL) $(top_ECO3_SIGNOFF),$(TOOL_ROAD),\
+  $(top_ECO4_PRE),$(top_ECO4_ROUTE) $(top_ECO2_ROUTES),$(top_ECO4) do-6_report do-gds))
+
+$(top_STAMPS)/eco4.done: $(top_STAMPS)/eco4.hash
+	$(top_ORFS) $(top_ECO4_PRE)
+	$(call eco_route_sessions,$(top_ECO4_ROUTE),$(top_ECO4_RESULTS))
+	$(top_ORFS) $(top_ECO4) do-6_report do-gds
+	cp $< $@
+
+.PHONY: eco4-top
+eco4-top: $(top_STAMPS)/eco4.done
+
 # -----------------------------------------------------------------------------
 # Checks and pictures
 # -----------------------------------------------------------------------------
@@ -371,6 +404,14 @@ image-top-route: route-top
 	  IMAGE_PNG=$(abspath $(top_WORK))/dnlc_top_route.png \
 	  $(call run_script,top,scripts/layout_image.tcl)
 	convert $(top_WORK)/dnlc_top_route.png -resize 600x -colors 64 doc/images/dnlc_top_route.png
+
+# The routed top as signed: the final database of TOP_VARIANT
+.PHONY: image-top-final
+image-top-final: $(top_STAMPS)/$(if $(filter eco eco2 eco3 eco4,$(TOP_VARIANT)),$(TOP_VARIANT),finish).done
+	IMAGE_ODB=$(top_FINAL)/6_final.odb \
+	  IMAGE_PNG=$(abspath $(top_WORK))/dnlc_top_final.png \
+	  $(call run_script,top,scripts/layout_image.tcl)
+	convert $(top_WORK)/dnlc_top_final.png -resize 600x -colors 64 doc/images/dnlc_top_route.png
 
 .PHONY: clean-bank clean-top
 clean-bank:
