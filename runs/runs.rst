@@ -42,6 +42,9 @@ top_route_10 E    dnlc_top   eco     -1.7        -1.7       6.9     0         0 
 top_route_11      dnlc_top   final   -36.8       -305.1     -5.0    0         0      94,917 die        e1edb75, 67f526e
 top_route_12      dnlc_top   eco     -29.1       -837.4     8.6     0         0      94,917 die        c1c600f, a9c3481
 top_route_12 R2   dnlc_top   eco2    9.1         0.0        10.0    0         1,520  94,917 die        2082b63
+top_route_13 R2   dnlc_top   eco2    -15.3       -380.8     9.6     0         0      94,917 die        b52308e, a525376
+top_route_13 R3   dnlc_top   eco3    -4.6        -5.0       0.2     0         0      94,917 die        1a0a01b
+top_route_13 R4   dnlc_top   eco4    -2.9        -2.9       6.7     0         0      94,917 die        851e107
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
 For top_route_2 the WNS and hold are the flow's estimates after the repair
@@ -88,3 +91,8 @@ at FF; its overflow is that of its global route.
 top_route_12 R2 is the second ECO round on it: WNS, TNS and hold are the
 round's own estimate before its route, and its DRC the 1,520 markers at which
 the route stalled after DRT-1231; it has no result.
+top_route_13 R2 to R4 are the second to fourth ECO rounds on top_route_12's
+routed top, each routed in sessions of its own and judged by a full
+sign-off (R2 SIGNOFF OPEN: slack, clocks; R3 and R4 SIGNOFF FAIL: slack,
+clocks, with their pending rows removed): the WNS and TNS are setup at SS,
+the hold at FF.

@@ -1,0 +1,358 @@
+=====================================================================
+Run top_route_13: second and third ECO rounds on the routed top
+=====================================================================
+
+The layout of run top_route_12 (synthesis to finishing at commit c1c600f,
+first ECO round of commit a9c3481) with the second ECO round of the stage
+``make -f flow/flow.mk eco2-top`` (variant eco2; commits b52308e and
+a525376) and the third round ``make -f flow/flow.mk eco3-top`` (variant
+eco3). Bank: bank_eco_2 with the views of commit c1c600f. Every stage ran
+at 12 threads.
+
+1 Second round: the route in sessions of its own
+================================================
+
+Commit b52308e ends the round ahead of its detailed route
+(``flow/dnlc_top/eco2.tcl`` writes the database and the guides) and routes
+them in sessions of their own (``flow/dnlc_top/eco2_route.tcl``): a
+session that DRT-1231 stops adds the named pin's net to a drop list and
+fails, and the next starts again from the round's database with the
+listed nets' wires dropped (up to four sessions). Record top_route_12,
+section 7, found why a restart in the same session stalls.
+
+1.1 First start, with the early clock side delayed (stopped)
+-------------------------------------------------------------
+
+The first start also delayed the early side of ``clk``'s tree to a spread
+of 94 ps (``eco2_clock_spread``): flat timing of run top_route_12 read
+``clk``'s late arrivals at SS spread over 114.3 ps across the hierarchy,
+all of it in the top's own registers (624.3 to 738.6 ps; the banks'
+registers 659.2 to 722.5 ps, an own flat session of that run). Walking the
+tree from the port, 11 buffers (``BUFx4f``, 17.1 ps each at SS) went ahead
+of 9 nodes. The delayed registers include those of the lookup and fill
+inputs, whose minimum input delay of 0 counts from the mean arrival, and
+the scan links into them:
+
+.. code-block:: text
+
+   before repair (own timing)   setup -29.13 ps (16 endpoints), hold -0.09 ps
+   hold repair                  1,486 buffers; after repair setup +7.57, hold +10.01
+   legalized                    1,505 added, 170 resized or moved
+   incremental global route     2,976 nets, total overflow 80 (GRT-0115)
+   route session 1              DRT-1231 at u_miss_table/g_entry[29].u_match/_153_/A
+   route session 2              9,393, 571, 417, 27, 15, 15, 0 markers (26.6 min)
+   flow's final report          setup -4,124 ps at SS
+
+Routed around the wires of every other net, the incremental global route
+sent 148 nets above 40 fF (84 in the first round's result), most of them
+at the north edge's input ports: ``lkp_data[36]`` had 0.5 fF and now 103.7
+fF, its guide running from its hold buffer at y = 302 um south to y = 164
+um, west to the die edge and back along y = 318 um to the port at x = 116
+um. The start was dropped; the spread delay stays in ``eco2.tcl`` behind
+``DNLC_ECO_CLOCK_SPREAD_PS``, unset since commit a525376.
+
+1.2 Second round
+----------------
+
+Without the spread delay (commit a525376), as the trial by hand of record
+top_route_12, section 7:
+
+.. code-block:: text
+
+   before repair (own timing)   setup -29.13 ps (16 endpoints), hold -0.09 ps (1)
+   clock items (first round's   slew: driver of u_miss_table/g_entry[8]'s leaf
+     sign-off report)             BUFx8 -> BUFx10; port skew: one BUFx4f ahead
+                                  of u_inv_in/g_copy[1]'s early leaf
+   slew drivers sized up        55
+   after repair (own timing)    setup +9.14 ps, hold +10.01 ps
+   legalized                    42 added, 178 resized or moved, none removed
+   route session 1              DRT-1231 at 60% of pass 0 (1,531 markers), same pin
+   route session 2              net g_entry[29].key[6] dropped; 2,794, 246, 175,
+                                  6, 0 markers (23 min)
+   whole stage                  39 min, to GDS
+
+2 Sign-off of the second round
+==============================
+
+``signoff run signoff/dnlc_top.toml -D variant=eco2 -D bank_variant=eco -j 12
+--record`` (24 minutes, configuration of commit b52308e):
+
+.. code-block:: text
+
+   SIGNOFF OPEN dnlc_top (not signed off): 27 passed; open: slack, clocks
+   slack: setup/func/SS -15.3 ps, inv_data[259] to u_inv_in/g_copy[1].part[49],
+     91 of 26,790 endpoints, -380.8 ps in all; output_setup/func/SS -7.1 ps,
+     u_miss_table/read_pointer[1] to miss_data[92], 8 of 438; setup func TT
+     +103.8, FF +156.4, shift SS +735.8; hold +13.7 (SS), +15.5 (TT), +9.6 ps (FF)
+   clocks: clock slew 60.8 ps at TT (u_miss_table/g_entry[20].key[9], 4 of
+     11,672 pins over); port skew 44.7 ps at SS (limit 46.9, met)
+   ir 1.26% VDD; electrical, DRC, LVS, routing, equivalence, gate-level
+     simulation, crossings, power and the other groups passed
+   figures: 55,559 placed cells, 825,252 um of wire, power 273.5 mW
+
+The clock items of the first round are mended (the ``g_entry[8]`` leaf, the
+early ``g_copy[1]`` leaf); the slew item moved to another entry's leaf, and
+the setup miss moved from the fill queue's read pointer to the inputs.
+
+On the same result: ``make flat-timing`` setup -28.3 ps at SS (282
+endpoints, the same input path), hold +13.7 ps (SS) and +9.3 ps (FF), both
+modes; ``make clock-skew`` partition 70.2 ps, ``clk`` across the hierarchy
+111.9 ps at SS and 86.5 ps at FF, ``ring_clk`` 72.7 and 70.6 ps;
+``make ir-combined`` rails 2.38% (VDD) and 2.35% (VSS), clock cells 1.95%
+and 1.84%; ``make own-checks-top`` SLVT 5.9% own, 12.3% chip, channel 9.46
+um; ``make scan-sim-top`` 128 chains, 45,292 flops, no failure.
+
+3 Why the rounds' own timing missed sign-off's
+==============================================
+
+The port budgets count from the register whose clock arrives nearest the
+mean (``at_mean_arrival`` of sign-off's SDC helper), which the constraints
+pick when they are read. Each ECO round read them before its parasitics:
+the second round's constraints (``6_final.sdc`` of the variant) name
+``u_fill_queue/head_address[5]``, sign-off's ``u_fill_queue/g_header[96].word[11]``.
+An own session on the second round's result (its database, constraints and
+parasitics, both corners):
+
+==================================  ============  ============  ==========
+reading                             reference at  inv_data[259]  miss_data[92]
+==================================  ============  ============  ==========
+constraints, then parasitics        651.8 ps      +8.5 ps       -30.9 ps
+parasitics, constraints again       675.6 ps      -16.2 ps      -6.2 ps
+sign-off                            675.6 ps      -15.3 ps      -7.1 ps
+==================================  ============  ============  ==========
+
+So every round's own timing read inputs 23.8 ps better and outputs 23.8 ps
+worse than sign-off, which is also the first round's gap (own +6.75 ps,
+sign-off -29.1 ps on the read-pointer class, record top_route_12) and the
+miss port's output budgets read 34 ps tighter in the stage (record
+top_route_11). The flow's final report (``6_finish.rpt``) reads the
+constraints so too: -30.9 ps on ``miss_data[92]``.
+
+Flat timing counts the same budgets from the mean over every register, the
+banks' too, which arrive later: 13 ps worse than sign-off on the inputs
+(-28.3 against -15.3 ps).
+
+4 Third round
+=============
+
+``make -f flow/flow.mk eco3-top`` (variant eco3, ``flow/dnlc_top/eco3.tcl``,
+commit 1a0a01b): the round of ``eco2.tcl`` on the second round's routed
+result with the second round's sign-off report (``build/signoff/dnlc_top_eco2``),
+and these changes:
+
+- the constraints are read again after the parasitics (section 3), and
+  sign-off's report items that carry a ``pending`` key are read (the
+  second round's reader would have found no clock item in such a report;
+  a group that is not passed but yields no failing item now stops the
+  round, which a report with the item statuses altered showed);
+- the maximum input delays on ``clk`` get 15 ps more in the round's own
+  session, for flat timing (section 3); the constraints that the round
+  writes are the project's own;
+- clock gates of ``clk`` whose registers arrive more than 93 ps after the
+  earliest top register move one tree level up;
+- a clock gate whose registers end a failing setup path gets one ``BUFx4f``
+  ahead of its clock pin where its enable keeps hold slack, its registers'
+  outputs keep setup slack, and every register input that would lose its
+  hold slack has setup slack for hold buffers;
+- a setup repair stopped by RSZ-0074 runs again with sizing and threshold
+  swaps only.
+
+Four starts were stopped after their repairs, each for a change above:
+with the inputs' margin, the repair stopping at RSZ-0074 after 30 passes
+(-20.7 ps in the session); with the lift and the sizing-only rerun (-16.0
+ps, that is -1.0 ps on the inputs in sign-off's terms); with a first gate
+rule, whose hold test took in the scan inputs (held at the earlier rounds'
+10 ps), so that no gate was delayed; and with a second, which delayed 7
+gates but not u_inv_in's copy 1, held back by one register input (key[32],
+hold 14.5 ps, setup 269.6 ps), so that the session ended at -23.2 ps. The
+run:
+
+.. code-block:: text
+
+   after the constraints' second reading   setup -16.21 ps, hold +9.63 ps
+   with the inputs' 15 ps                  setup -31.21 ps (326 endpoints)
+   lifted                                  15 gates (miss table entries 7, 8, 18,
+                                             20, 22, 23, 25, 27, 31, its history,
+                                             the invalidation skid slots, the
+                                             response channel 2 distance register,
+                                             two fill-queue header words); 5 tree
+                                             buffers left without load removed
+   capture gates delayed                   9: u_inv_in copies 0 to 4, the lookup
+                                             port, response channel heads 0, 1, 3
+   clock slew item                         driver of g_entry[20]'s leaf BUFx8 -> BUFx10
+   slew drivers sized up                   32
+   setup repair                            367 resized (239 to a faster Vt), 8
+                                             cloned, pins swapped on 185; no RSZ-0074
+   hold repair                             155 buffers
+   after repair (own timing)               setup -11.32 ps with the inputs' 15 ps
+                                             (u_inv_in/g_copy[1].part[4]), hold +10.02
+   legalized                               172 added, 341 resized or moved, 5 removed
+   route                                   one session, no DRT-1231: 3,145, 173,
+                                             108, 2, 0 markers (23 min)
+   flow's final report                     setup +2.39 ps at SS
+   whole stage                             33 min
+
+``signoff run signoff/dnlc_top.toml -D variant=eco3 -D bank_variant=eco -j 12
+--record`` (25 minutes; the pending rows of slack and clocks removed, so
+that a pass would show):
+
+.. code-block:: text
+
+   SIGNOFF FAIL dnlc_top (not signed off): 27 passed; failed: slack, clocks
+   slack: setup/func/SS -4.6 ps, inv_data[259] to u_inv_in/g_copy[1].part[8],
+     3 of 26,790 endpoints, -5.0 ps in all; every other item met: setup func TT
+     +118.3, FF +157.5; hold +3.3 ps (SS), +0.2 ps (FF)
+   clocks: port skew 46.917 ps at SS (limit 46.9 ps; u_fill_queue/input_word[68]
+     at 588.5 ps against the mean 635.5 ps, 1 of 2,411 registers); clock slew
+     60.065 ps at TT (u_miss_table/g_entry[20].key[9], 2 pins)
+   figures: 55,726 placed cells, 825,714 um of wire, power 273.6 mW, IR 1.26%
+
+On the same result: ``make flat-timing`` setup -14.8 ps at SS (31
+endpoints, the same input), hold +5.2 ps (SS) and +3.6 ps (FF); ``make
+clock-skew`` ``clk`` across the hierarchy 114.1 ps at SS (the top's
+registers from 550.3 ps, ``u_fill_queue/input_word[68]``, to 740.9 ps,
+``u_miss_table/g_entry[30].key[41]``), 86.5 ps at FF; partitions 70.2 ps;
+``ring_clk`` 72.7 and 70.6 ps; ``make ir-combined`` rails 2.38% and 2.35%,
+clock cells 1.95% and 1.84%; ``make own-checks-top`` SLVT 6.3% own, 12.4%
+chip; ``make scan-sim-top`` 128 chains, no failure.
+
+The lift did not hold once routed: the 15 gates moved onto a few upper
+nets (eight onto ``delaynet_11_clk``), whose own session had those nets'
+extracted parasitics without the new pins, and the routed nets were
+slower; the latest top register (of ``g_entry[30]``, not lifted) moved
+from 739.9 to 740.9 ps and the spread stayed at 114.1 ps. Hold dropped
+from +9.6 to +0.2 ps at FF for the same reason: the round's hold repair
+aimed at its own reading of the moved clocks.
+
+5 Fourth round
+==============
+
+``make -f flow/flow.mk eco4-top`` (variant eco4, ``flow/dnlc_top/eco4.tcl``:
+the third round's script without its lift, on the third round's result and
+its sign-off report in ``build/signoff/dnlc_top_eco3``). Its first start
+stopped before its repair: ``clock_insert_chain`` numbers the buffers it
+adds from 1 in each session, and the third round's ``clkbuf_capture_1``
+already existed, so that ``dbNet_create`` gave NULL for the new net;
+``eco4.tcl`` numbers this round's from 40001. The run:
+
+.. code-block:: text
+
+   after the constraints' second reading   setup -3.98 ps, hold +0.41 ps
+                                             (sign-off: -4.6, +0.2)
+   capture gates delayed                   3: u_inv_in copy 1 (a second buffer),
+                                             the lookup port, response channel 2 head
+   clock items (third round's report)      slew: g_entry[20]'s leaf driver BUFx10 ->
+                                             BUFx16f; port skew: one BUFx4f ahead of
+                                             u_fill_queue input_word[68]'s leaf
+   slew drivers sized up                   14
+   setup repair                            17 resized (15 to a faster Vt), pins
+                                             swapped on 49
+   hold repair                             6 buffers
+   after repair (own timing)               setup +1.81 ps with the inputs' 15 ps,
+                                             hold +10.02 ps
+   route                                   one session: 1,364, 101, 86, 2, 2, 0
+                                             markers (25 min)
+   flow's final report                     setup -2.01 ps at SS, one endpoint
+   whole stage                             35 min
+
+``signoff run signoff/dnlc_top.toml -D variant=eco4 -D bank_variant=eco -j 12
+--record`` (24 minutes; configuration of commit 1a0a01b, pending rows of
+slack and clocks removed):
+
+.. code-block:: text
+
+   SIGNOFF FAIL dnlc_top (not signed off): 27 passed; failed: slack, clocks
+   slack: setup/func/SS -2.9 ps, inv_data[288] to u_inv_in/g_copy[1].part[48],
+     1 of 26,790 endpoints; setup func TT +119.0, FF +157.3, shift SS +735.8;
+     hold +10.4 ps (SS), +6.7 ps (FF)
+   clocks: port skew 49.3 ps at SS (limit 46.9 ps; u_fill_queue/input_word[72]
+     at 587.2 ps against the mean 636.5 ps, 7 of 2,411 port registers over);
+     clock slew 59.8 ps at TT, met
+   ir 1.26% VDD; electrical, DRC, LVS, routing, equivalence, gate-level
+     simulation, crossings, power and the other groups passed
+   figures: 56,020 placed cells, 8,849.7 um2 of cells, 827,116 um of wire,
+     670,206 vias, power 273.9 mW
+
+The setup miss: the input net ``inv_data[288]`` carries two hold buffers
+(``hold17719``, 62 ps at SS behind the port's 87.6 ps slew, and
+``hold17720``) ahead of its split to ``key[32]``, whose hold they mend,
+and ``part[48]``, whose setup they cost; the round's own session, with
+the new nets unannotated, read that delay lower. The port-skew miss: the
+round's three delayed capture gates moved the port registers' mean from
+635.5 to 636.5 ps, and the fill queue's input gate (80 registers, 42.5 ps
+ahead of the top's mean on the second round) stays early; one buffer ahead
+of one of its leaves did not move the others.
+
+6 Checks across the hierarchy on the fourth round
+==================================================
+
+==============================  ================================================  ==================
+check                           figure                                            limit
+==============================  ================================================  ==================
+``make flat-timing``            setup -9.4 ps at SS (16 endpoints, the same       no violation
+                                input); hold +14.8 ps at SS, +9.3 ps at FF, both
+                                modes; func FF and shift met
+``make clock-skew``             partition 70.2 ps at SS, 66.5 ps at FF;           80 ps; 100 ps
+                                hierarchy clk 115.8 ps at SS (the top's registers
+                                from 549.2 ps, u_fill_queue/input_word[72], to
+                                741.0 ps), 86.5 ps at FF; ring_clk 72.7 ps at SS,
+                                70.6 ps at FF
+``make ir-combined``            rails: VDD 2.38%, VSS 2.35%; clock cells: VDD     3%; 2%
+                                1.95%, VSS 1.84% (the bank's
+                                clkbuf_leaf_12_clk_regs in u_bank2, u_bank3)
+``make own-checks-top``         SLVT 6.3% of the top's 56,020 cells, 12.3% of     25%; 10 um
+                                the chip's 208,548; channel 9.46 um
+``make scan-sim-top``           128 chains, 45,292 flops, no failure              every chain
+==============================  ================================================  ==================
+
+``make ir-maps`` drew ``doc/images/dnlc_top_ir_vdd.png`` and ``_vss.png``
+from these tables. The worst instances (``build/signoff/ir_worst.txt``):
+
+.. code-block:: text
+
+   Rail  Cells            Level     Worst instance                          Load          Drop (mV)  Drop (%)  Bound (%)  Met
+   VDD   all cells        bank      g_way[0].u_child/u_macro                virus         4.67       0.67      1.1        yes
+   VDD   all cells        top       u_fill_queue/u_child/u_macro            virus         8.82       1.26      1.3        yes
+   VDD   all cells        combined  u_bank2/g_way[0].u_child/u_macro        1.25 x virus  16.66      2.38      3.0        yes
+   VDD   partition pins   top       u_bank2                                 virus         8.66       1.24      1.3        yes
+   VDD   clock buffers    bank      clkbuf_leaf_12_clk_regs                 virus         2.25       0.32      0.3        no
+   VDD   clock buffers    top       clkbuf_0_u_miss_table/upper_clk         virus         7.20       1.03      1.3        yes
+   VDD   clock buffers    combined  u_bank2/clkbuf_leaf_12_clk_regs         1.25 x virus  13.64      1.95      2.0        yes
+   VDD   clock inverters  bank      clkload19                               virus         1.75       0.25      0.3        yes
+   VDD   clock inverters  top       clkload356                              virus         6.50       0.93      1.3        yes
+   VDD   clock inverters  combined  u_bank2/clkload19                       1.25 x virus  13.01      1.86      2.0        yes
+   VDD   clock gates      bank      u_pipe/u_e3_control_gate/u_icg          virus         1.20       0.17      0.3        yes
+   VDD   clock gates      top       u_miss_table/u_upper_gate/u_icg         virus         6.59       0.94      1.3        yes
+   VDD   clock gates      combined  u_bank2/u_pipe/u_e3_control_gate/u_icg  1.25 x virus  12.33      1.76      2.0        yes
+   VSS   all cells        bank      g_way[1].u_child/u_macro                virus         4.80       0.69      1.1        yes
+   VSS   all cells        top       u_lkp_in/u_mask/hold13428               virus         7.08       1.01      1.3        yes
+   VSS   all cells        combined  u_bank3/g_way[1].u_child/u_macro        1.25 x virus  16.44      2.35      3.0        yes
+   VSS   partition pins   top       u_bank3                                 virus         8.36       1.19      1.3        yes
+   VSS   clock buffers    bank      clkbuf_leaf_12_clk_regs                 virus         1.95       0.28      0.3        yes
+   VSS   clock buffers    top       clkbuf_leaf_15_u_lkp_in/port_clk        virus         6.04       0.86      1.3        yes
+   VSS   clock buffers    combined  u_bank3/clkbuf_leaf_12_clk_regs         1.25 x virus  12.88      1.84      2.0        yes
+   VSS   clock inverters  bank      clkload18                               virus         1.87       0.27      0.3        yes
+   VSS   clock inverters  top       clkload534                              virus         5.52       0.79      1.3        yes
+   VSS   clock inverters  combined  u_bank3/clkload18                       1.25 x virus  12.78      1.83      2.0        yes
+   VSS   clock gates      bank      u_ring_node/u_copy_gate/u_icg           virus         1.01       0.14      0.3        yes
+   VSS   clock gates      top       u_lkp_in/u_port_gate/u_icg              virus         5.36       0.77      1.3        yes
+   VSS   clock gates      combined  u_bank3/u_ring_node/u_copy_gate/u_icg   1.25 x virus  11.71      1.67      2.0        yes
+
+The bank's worst clock buffer on VDD (0.32% against its clock share of
+0.3%) is the one row not met; the combined limits are met on both rails.
+
+7 Open after this run
+=====================
+
+- Setup at SS, -2.9 ps on one endpoint (sign-off) and -9.4 ps on 16 in
+  flat timing, all on inputs into u_inv_in's copy 1. A hold buffer that
+  serves one branch of a shared input net belongs on that branch; or the
+  copy's gate takes a further buffer once that register input is mended.
+- Port skew at SS, 49.3 ps on 7 registers: the fill queue's input gate as a
+  whole, rather than one leaf, wants delaying to the mean; the capture-gate
+  rule should count the port registers' mean it moves.
+- ``clk`` across the hierarchy, 115.8 ps at SS: neither delaying the early
+  side (1,486 hold buffers and detours, section 1.1) nor lifting the late
+  gates onto shared upper nets (section 4) holds after a route; the spread
+  is for the tree stage to bound, leaf by leaf, in a run from the tree on.
+- Hold at FF is +6.7 ps (sign-off) after the rounds, from +9.6 ps.

@@ -9,15 +9,15 @@ hardened bank partition `dnlc_bank` (six SRAMs each) and two SRAMs of its own.
 
 ![Routed top](doc/images/dnlc_top_route.png)
 
-The picture shows the routed `dnlc_top` of run top_route_10 (its route
-stage, without a marker, before the finishing and ECO stages): the four
-bank partitions two by two, drawn as their abstracts, each with its pin
-edge to the 72 um spine, the top's wiring in the spine, with the miss name
-store and the fill queue at its south end, and the channel between the
-bank rows that carries the ring and scan wires from the east edge. It is
-made by `make -f flow/flow.mk image-top-route`.
+The picture shows the routed `dnlc_top` of run top_route_13 after its
+fourth ECO round (variant eco4, the top judged in the Status section): the
+four bank partitions two by two, drawn as their abstracts, each with its
+pin edge to the 72 um spine, the top's wiring in the spine, with the miss
+name store and the fill queue at its south end, and the channel between
+the bank rows that carries the ring and scan wires from the east edge. It
+is made by `make -f flow/flow.mk image-top-final`.
 `doc/images/dnlc_top_route_3_congestion.png` is the global-route congestion
-map of the same run, and `doc/images/dnlc_bank_route.png` the routed bank of
+map of an earlier top (record signoff_1), and `doc/images/dnlc_bank_route.png` the routed bank of
 run bank_route_3. The layout pictures were made by
 `scripts/layout_image.tcl` and the map by `scripts/congestion_probe.tcl`
 (OpenROAD `save_image`), then reduced to 600 pixels and 64 colours with
@@ -34,38 +34,47 @@ and its worst clock cell at 0.32% of the supply. Its timing views were
 written again at commit c1c600f (outputs unloaded, so that the load is not
 counted twice); its layout and sign-off are unchanged.
 
-The top is not signed off. Its current layout is run top_route_12
-(`runs/top_route_12.rst`): built from synthesis at commit c1c600f with
-those views and the tree stage of commit 67f526e, then the ECO stage of
-commit a9c3481, which repairs on the routed parasitics and routes the whole
-top again (no marker). Its full sign-off (`signoff run
-signoff/dnlc_top.toml --record`, configuration of commit a9c3481) gives
-SIGNOFF FAIL: 26 checks pass; clocks fail (clock slew 61.3 ps at TT on 7
-pins against 60 ps, port skew 47.9 ps at SS on 3 registers against 46.9
-ps, both from the ECO stage's new route of the clock nets); slack stays
-open on setup at SS, -29.1 ps over 117 endpoints (the fill queue's read
-pointer into its read header). Hold is met in both modes at both corners
-(+8.6 ps at FF). Electrical (slew, capacitance), IR (1.26% against the
+The top is not signed off: it misses setup by 2.9 ps on one endpoint and
+port skew by 2.4 ps on 7 registers. Its current layout is run top_route_13
+(`runs/top_route_13.rst`): the routed top of run top_route_12 (built from
+synthesis at commit c1c600f with those views and the tree stage of commit
+67f526e, first ECO round of commit a9c3481) with three more ECO rounds on
+its routed database, each on the previous round's extracted parasitics and
+sign-off report, each routing only its own changed nets in sessions of its
+own (`make -f flow/flow.mk eco2-top`, `eco3-top`, `eco4-top`; variants
+eco2 to eco4). The rounds' own timing had read every input 23.8 ps better
+and every output 23.8 ps worse than sign-off, because the port budgets'
+reference register was picked before the parasitics were read; the third
+and fourth rounds read the constraints again after them and match
+sign-off within about 1 ps before their route. The full sign-off of the
+fourth round (`signoff run signoff/dnlc_top.toml --record`, variant eco4,
+configuration of commit 1a0a01b with the pending rows of slack and clocks
+removed, so that a pass would show) gives SIGNOFF FAIL: 27 checks pass;
+slack fails on setup at SS, -2.9 ps on one of 26,790 endpoints (the input
+`inv_data[288]` into `u_inv_in/g_copy[1].part[48]`, whose input net carries
+two hold buffers ahead of its split to a hold-critical register); clocks
+fail on port skew, 49.3 ps at SS against 46.9 ps on 7 registers of the fill
+queue's input gate. Clock slew (60.07 ps on the third round) is met; hold
+is met in both modes at both corners; electrical, IR (1.26% against the
 top's 1.3%), DRC, LVS, routing, equivalence, gate-level simulation,
-crossings and power pass. Electrical failed only on its stale pending row,
-which is removed; with the clock items listed in `signoff/pending`, a run
-of the clocks, electrical and slack groups alone gives electrical PASS and
-slack and clocks OPEN.
+crossings and power pass. Both items are listed in `signoff/pending`.
 
 Of the exit criteria, the combined static drop on the assembled top is met
-at 1.25 times the virus power (`make ir-combined` on run top_route_12:
-2.38% on VDD and 2.35% on VSS against 3%, 1.95% and 1.84% at the worst
-clock cell against 2%), with its maps in `doc/images/dnlc_top_ir_vdd.png`
-and `_vss.png` and the worst instances in `runs/top_route_12.rst` (section
-5). Flat timing across the hierarchy meets hold at SS and FF in both modes
-(+13.9 ps, +8.6 ps) and misses setup at SS by 33.5 ps (281 endpoints, the
-worst from the input `rsp_ready`). Clock skew across the hierarchy is met
-at FF and for `ring_clk` (72.7 ps at SS), and missed for `clk` at SS, 114.3
-ps against 100 ps.
+at 1.25 times the virus power (`make ir-combined` on the fourth round:
+2.38% on VDD and 2.35% on VSS against 3%, 1.95% and 1.84% at the worst clock cell against 2%), with its maps in `doc/images/dnlc_top_ir_vdd.png` and
+`_vss.png` and the worst instances in `runs/top_route_13.rst` (section
+6), drawn from that run, which is not signed off. Flat timing across the
+hierarchy meets hold at SS and FF in both modes (+14.8 ps, +9.3 ps) and
+misses setup at SS by 9.4 ps (16 endpoints, the same inputs, which flat
+timing reads 13 ps worse than sign-off, since it counts the port budgets
+from the mean over the banks' registers too). Clock skew across the
+hierarchy is met at FF and for `ring_clk` (72.7 ps at SS), and missed for
+`clk` at SS, 115.8 ps against 100 ps.
 
 The figures below come from run bank_eco_2 (bank, commit 1cf01ca) and run
-top_route_12 (top layout of commits c1c600f and a9c3481, judged with the
-configuration of commit a9c3481), unless a row names another run.
+top_route_13 (top layout of commits c1c600f and a9c3481 with the rounds of
+commits a525376, 1a0a01b and 851e107, judged with the configuration of
+commit 1a0a01b), unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -81,54 +90,48 @@ configuration of commit a9c3481), unless a row names another run.
 | bank routing, DRC, LVS | clean | no marker, DRC and LVS passed | bank_eco_2 |
 | bank IR drop at the virus power | 1.1% (its share) | 0.69% (VSS) and 0.67% (VDD), at SRAMs; worst clock cell 0.32% (VDD) and 0.28% (VSS) against a clock share of 0.3%, read on bank_route_6, whose tree bank_eco_2 kept | bank_eco_2; bank_route_6 |
 | bank power on the virus window at TT | .. | 53.78 mW | bank_eco_2 |
-| top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | top_route_12 |
-| top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | top_route_12 (`make own-checks-top`) |
-| top setup and hold (`signoff`, bank views) | no violation | setup -29.1 ps at SS (117 endpoints), met at TT and FF and in `shift`; hold +8.6 ps (FF), +13.9 ps (SS) | top_route_12 |
-| flat timing across the hierarchy | no violation | setup -33.5 ps (SS, 281 endpoints), met at FF and in `shift`; hold +13.9 ps (SS), +8.6 ps (FF) | top_route_12 (`make flat-timing`) |
-| clock skew within a partition and across the hierarchy | 80 ps; 100 ps | partition 70.2 ps (SS); hierarchy clk 114.3 ps (SS), 88.7 ps (FF), ring_clk 72.7 ps (SS), 70.6 ps (FF) | top_route_12 (`make clock-skew`) |
-| top clock slew (TT) | 60 ps | 61.3 ps (7 pins of one leaf); port skew 47.9 ps against 46.9 ps (SS) | top_route_12 |
-| top static IR at the virus power | 1.3% (its share) | 1.26% VDD, 1.19% VSS | top_route_12 |
-| combined IR at 1.25 times the virus power | 3% a rail, 2% at clock cells | rails 2.38% VDD, 2.35% VSS; clock cells 1.95% VDD, 1.84% VSS (the bank's `clkbuf_leaf_12_clk_regs`) | top_route_12 (`make ir-combined`, maps by `make ir-maps`) |
-| top routing, DRC, LVS | clean | no marker, DRC and LVS passed | top_route_12 |
-| SLVT share of instances | at most 25% | bank 14.6% of 38,132; top's own 5.7% of 55,517; chip 12.2% of 208,045 | bank_eco_2 (`make own-checks-bank`), top_route_12 (`own-checks-top`) |
-| scan chains | at most 400 flops, one clock each | bank 24 of at most 353; top 32 of its own, the longest chain 369 | bank_eco_2; top_route_12 |
-| scan shift through every chain at 100 MHz | every chain | bank 24 chains, 8,405 flops, passed; top 128 chains, 45,292 flops, passed | bank_eco_2 (`make scan-sim-bank`); top_route_12 (`make scan-sim-top`) |
+| top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | top_route_13 |
+| top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | top_route_13 (`make own-checks-top`) |
+| top setup and hold (`signoff`, bank views) | no violation | setup -2.9 ps at SS (1 endpoint), met at TT and FF and in `shift`; hold +6.7 ps (FF), +10.4 ps (SS) | top_route_13 |
+| flat timing across the hierarchy | no violation | setup -9.4 ps (SS, 16 endpoints), met at FF and in `shift`; hold +14.8 ps (SS), +9.3 ps (FF) | top_route_13 (`make flat-timing`) |
+| clock skew within a partition and across the hierarchy | 80 ps; 100 ps | partition 70.2 ps (SS); hierarchy clk 115.8 ps (SS), 86.5 ps (FF), ring_clk 72.7 ps (SS), 70.6 ps (FF) | top_route_13 (`make clock-skew`) |
+| top clock slew (TT) | 60 ps | 59.8 ps; port skew 49.3 ps against 46.9 ps (SS, 7 registers) | top_route_13 |
+| top static IR at the virus power | 1.3% (its share) | 1.26% VDD, 1.19% VSS (at the banks' pins) | top_route_13 |
+| combined IR at 1.25 times the virus power | 3% a rail, 2% at clock cells | rails 2.38% VDD, 2.35% VSS; clock cells 1.95% VDD, 1.84% VSS (the bank's `clkbuf_leaf_12_clk_regs`) | top_route_13 (`make ir-combined`, maps by `make ir-maps`) |
+| top routing, DRC, LVS | clean | no marker, DRC and LVS passed | top_route_13 |
+| SLVT share of instances | at most 25% | bank 14.6% of 38,132; top's own 6.3% of 56,020; chip 12.3% of 208,548 | bank_eco_2 (`make own-checks-bank`), top_route_13 (`own-checks-top`) |
+| scan chains | at most 400 flops, one clock each | bank 24 of at most 353; top 32 of its own, the longest chain 369 | bank_eco_2; top_route_13 |
+| scan shift through every chain at 100 MHz | every chain | bank 24 chains, 8,405 flops, passed; top 128 chains, 45,292 flops, passed | bank_eco_2 (`make scan-sim-bank`); top_route_13 (`make scan-sim-top`) |
 | control outputs known after reset (four-state) | none unknown | 7 outputs (134 bits) known at 746 edges | `make xcheck`, 825b2bf |
 | register map walked through the ring | every register, after each reset | 80 registers, 3 resets, passed | `test=ring`, ae6c361 |
 
 ## Open items
 
-- The top's setup at SS (slack in `signoff/pending`): -29.1 ps on run
-  top_route_12 over 117 endpoints, the fill queue's `read_pointer` through
-  a weak four-level buffer tree into `read_header`, whose register is
-  clocked 49 ps before the launching one. The ECO stage read that class as
-  met (+6.75 ps) on the parasitics of the route that it then dropped; its
-  route of the whole top from new guides changed it. The second round read
-  +9.14 ps on the routed result before its route stalled (next item).
-- The top's clock items (`signoff/pending`): clock slew 61.3 ps at TT on 7
-  pins of one leaf of `u_miss_table/g_entry[8]` and port skew 47.9 ps at
-  SS on 3 registers of `u_inv_in/g_copy[1]`, both after the ECO stage's
-  route laid the clock nets again (top_route_11 met them).
-- Why the ECO stage's route of the changed nets stalls is found
-  (`runs/top_route_12.rst`, sections 1.1 and 7): when DRT-1231 (a pin
-  without access) stops the route's first start, the markers reached by
-  then stay in that session's router, and the restart ends at exactly that
-  count (6,544 on top_route_11, 1,520 on the second ECO round of
-  top_route_12, 0 on top_route_10, whose first start stopped at 0). The
-  first round now routes the whole top, which met no DRT-1231 but moves
-  the timing the repair aimed at. The second round (`make -f flow/flow.mk
-  eco2-top`, variant eco2) repairs the routed result and mends the two
-  clock items from sign-off's report; its one run stalled so at 1,520
-  markers. A trial by hand routed the same change set to no marker in a
-  session of its own once the net at the pin without access had lost its
-  wires (record section 7). Next: route so in the stage, then sign the
-  second round.
-- The stage's own timing session reads the miss port's output budgets
-  about 34 ps tighter than sign-off (run top_route_11), with both corners
-  loaded in one session, and so over-repairs them.
-- Flat setup at SS: -33.5 ps on run top_route_12, the worst from the input
-  `rsp_ready` into the response arbiter's channel 1 head registers, which
-  sign-off reads as met.
+- The top's setup at SS (slack in `signoff/pending`): -2.9 ps on one
+  endpoint on run top_route_13's fourth ECO round, the input
+  `inv_data[288]` into `u_inv_in/g_copy[1].part[48]`: its input net carries
+  two hold buffers ahead of its split to a register whose hold they mend.
+  Flat timing reads the same inputs at -9.4 ps (16 endpoints), since it
+  counts the port budgets from the mean over the banks' registers too
+  (13 ps later). Next: such a hold buffer on its own branch, or one more
+  buffer ahead of the copy's clock gate (`runs/top_route_13.rst`, section
+  7).
+- The top's port skew (`signoff/pending`): 49.3 ps at SS against 46.9 ps on
+  7 registers of the fill queue's input gate, whose registers the tree
+  clocks early; the fourth round's delayed capture gates moved the port
+  registers' mean later. Clock slew at TT is met (59.8 ps).
+- The ECO rounds' own timing read every input 23.8 ps better and every
+  output 23.8 ps worse than sign-off until the third round: the port
+  budgets' reference register is picked when the constraints are read, and
+  they were read ahead of the parasitics (record top_route_13, section 3).
+  The third and fourth rounds read them again after the parasitics; the
+  first and second rounds' scripts (`eco.tcl`, `eco2.tcl`) stay as they
+  ran, so a run from synthesis repeats their gap and the later rounds
+  repair it.
+- An ECO route that DRT-1231 stops is now started again in a session of
+  its own with the named net's wires dropped (`eco2_route.tcl`; the
+  second round's route went so to no marker); the first round still
+  routes the whole top.
 - The banks' views give each output one delay, the late one, so that hold
   through them reads about 10 ps better than flat timing at FF even with
   the views of commit c1c600f; the top's ECO stage repairs the 1,411
@@ -137,14 +140,15 @@ configuration of commit a9c3481), unless a row names another run.
   are written without the derate too (`write_timing_model` sets the derates
   aside), so sign-off through them leaves out the bank's own 5% on paths
   into the banks; only flat timing counts it.
-- Clock skew across the hierarchy (100 ps): `clk` 114.3 ps at SS on
-  top_route_12, the top's registers from 546 ps (`u_inv_in/g_copy[1]`) to
-  739 ps (the miss table's entry groups, three tree levels below gates
-  whose 90 registers spread over 100 um). Lifting every late gate of
-  `clk` at the tree stage was tried and made the spread worse (section
-  1.3 of the record).
-- The README picture is the route of run top_route_10; top_route_12's
-  differs from it in its placement, clock tree and repairs.
+- Clock skew across the hierarchy (100 ps): `clk` 115.8 ps at SS on
+  top_route_13's fourth round, the top's registers from 549.2 ps (the fill
+  queue's input gate) to 741.0 ps (the miss table's entry groups). Lifting
+  every late gate at the tree stage made the spread worse (record
+  top_route_12, section 1.3); on the routed top, delaying the early side
+  cost 1,486 hold buffers and sent 148 port nets on detours, and lifting 15
+  late gates onto shared upper nets held only in the round's own session
+  (record top_route_13, sections 1.1 and 4). The spread is for the tree
+  stage to bound, leaf by leaf.
 - Hold buffers of run top_route_10 by class (its record, section 4): 3,194
   in all, 1,243 from input ports, 1,067 at the spine SRAMs' write inputs,
   626 between top registers and 258 on scan links. The input-port class,
@@ -153,9 +157,9 @@ configuration of commit a9c3481), unless a row names another run.
 - The combined drop at the worst clock cell is 1.95% against 2% (the
   bank's leaf buffer, 0.32% of the bank's own drop against its clock share
   of 0.3%, plus the top's 1.24% at the bank's pins).
-- The IR maps and worst-instance table are drawn from run top_route_12,
-  which is not signed off; the hand-off views of a signed design and
-  release 1.0 wait for a signed top.
+- The IR maps and worst-instance table are drawn from run top_route_13's
+  fourth round, which is not signed off; the hand-off views of a signed
+  design and release 1.0 wait for a signed top.
 - The interface specification gives the invalidation no response (section
   4.3), where the plan answers it with status invalidated; its tag field is
   listed as an unread input in the top's sign-off configuration.
@@ -214,13 +218,16 @@ NUM_CORES=12 SIGNOFF_JOBS=12`.
 Other targets: `make bench`, `make mutants`, `make model` (Murphi, outside
 CI), and the stage targets of `flow/flow.mk` (`synth-bank` to `finish-bank`,
 `eco-bank`, `abstract-bank`, `synth-top` to `finish-top`, `eco-top`,
-`eco2-top`). Both levels' ECO stages write the variant `eco`; the top's
-second round writes `eco2` and first signs `eco` into
-`build/signoff/dnlc_top_eco` to read its clock items. The chain signs the bank's base run
+`eco2-top`, `eco3-top`, `eco4-top`). Both levels' ECO stages write the
+variant `eco`; the top's rounds after it write `eco2` to `eco4`, each first
+signing the round before into `build/signoff/dnlc_top_<variant>` to read
+its clock items (and, from the third, reading the constraints again after
+the parasitics). The chain signs the bank's base run
 unless `BANK_ABSTRACT_VARIANT=eco` is given, and then the `[files]` of
-`signoff/dnlc_bank.toml` must name the variant too. The top is signed from
-its ECO variant (`TOP_VARIANT=eco`, the sign-off variable `variant`), and
-`TOP_VARIANT=base` signs the routed top without it.
+`signoff/dnlc_bank.toml` must name the variant too. The top is judged from
+its last round (`TOP_VARIANT=eco4`, the sign-off variable `variant`);
+`TOP_VARIANT=eco` to `eco3` judges an earlier round, and `TOP_VARIANT=base`
+the routed top without any.
 
 ## Tools
 
