@@ -283,6 +283,12 @@ round's three delayed capture gates moved the port registers' mean from
 ahead of the top's mean on the second round) stays early; one buffer ahead
 of one of its leaves did not move the others.
 
+With the pending list of commit a23d703 (rows for both misses),
+``signoff run ... -D variant=eco4 --only slack,clocks,electrical`` into a
+folder of its own gives electrical PASS and slack and clocks OPEN (SIGNOFF
+PARTIAL, since the other groups were left out); the full run's other 27
+groups passed.
+
 6 Checks across the hierarchy on the fourth round
 ==================================================
 

@@ -57,7 +57,9 @@ fail on port skew, 49.3 ps at SS against 46.9 ps on 7 registers of the fill
 queue's input gate. Clock slew (60.07 ps on the third round) is met; hold
 is met in both modes at both corners; electrical, IR (1.26% against the
 top's 1.3%), DRC, LVS, routing, equivalence, gate-level simulation,
-crossings and power pass. Both items are listed in `signoff/pending`.
+crossings and power pass. Both items are listed in `signoff/pending`; with
+those rows, a run of the slack, clocks and electrical groups alone gives
+electrical PASS and slack and clocks OPEN.
 
 Of the exit criteria, the combined static drop on the assembled top is met
 at 1.25 times the virus power (`make ir-combined` on the fourth round:
