@@ -82,7 +82,7 @@ SIGNOFF_JOBS ?= 8
 signoff-bank: abstract-bank
 	$(SIGNOFF) run signoff/dnlc_bank.toml -D variant=$(BANK_ABSTRACT_VARIANT) -j $(SIGNOFF_JOBS)
 
-signoff-top: $(if $(filter eco eco2 eco3 eco4,$(TOP_VARIANT)),$(TOP_VARIANT),finish)-top signoff-bank
+signoff-top: $(if $(filter $(TOP_ECO_VARIANTS),$(TOP_VARIANT)),$(TOP_VARIANT),finish)-top signoff-bank
 	$(SIGNOFF) run signoff/dnlc_top.toml -D variant=$(TOP_VARIANT) \
 	  -D bank_variant=$(BANK_ABSTRACT_VARIANT) -j $(SIGNOFF_JOBS)
 

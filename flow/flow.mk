@@ -234,10 +234,11 @@ $(eval $(call stage,top,finish,Finishing,$(top_STAMPS)/route.done,\
   do-finish do-gds))
 
 # Timing repair on the routed top, written as the variant eco, as the bank's
-# above, and the rounds after it below (eco2 to eco4). The top is judged
+# above, and the rounds after it below (eco2 to eco5). The top is judged
 # from the last round's variant; TOP_VARIANT names another (base: the
 # routed top without any round).
-TOP_VARIANT ?= eco4
+TOP_VARIANT ?= eco5
+TOP_ECO_VARIANTS = eco eco2 eco3 eco4 eco5
 top_FINAL   = $(top_WORK)/results/asap7/dnlc_top/$(TOP_VARIANT)
 top_ECO = FLOW_VARIANT=eco DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5 \
           DNLC_ECO_BANK_HOLD_PS=15
@@ -351,6 +352,38 @@ $(top_STAMPS)/eco4.done: $(top_STAMPS)/eco4.hash
 .PHONY: eco4-top
 eco4-top: $(top_STAMPS)/eco4.done
 
+# A fifth round (flow/dnlc_top/eco5.tcl: the third round's script with the
+# port-skew buffer ahead of the named register's clock gate, hold buffers
+# removed from failing setup paths where hold allows, no capture gates
+# delayed, a hold aim of 5 ps and the hold repair held to a setup margin of
+# 50 ps) on the routed result of the fourth with sign-off's report of the
+# fourth, written as the variant eco5
+top_ECO4_SIGNOFF = $(BUILD)/signoff/dnlc_top_eco4/report.json
+$(top_ECO4_SIGNOFF): $(top_STAMPS)/eco4.done
+	signoff run signoff/dnlc_top.toml -D variant=eco4 -D bank_variant=$(BANK_ABSTRACT_VARIANT) \
+	  --out $(dir $@) -j $(or $(SIGNOFF_JOBS),8) || test -s $@
+
+top_ECO5 = FLOW_VARIANT=eco5 DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=5 DNLC_ECO_SLEW_MARGIN=5 \
+           DNLC_ECO_INPUT_SETUP_PS=15 DNLC_ECO_LIFT_SPREAD_PS= DNLC_ECO_SKEW_GATE_PS= \
+           DNLC_ECO_PORT_GATE_PS=20 DNLC_ECO_SKEW_MARGIN_PS=8 DNLC_ECO_HOLD_SETUP_MARGIN_PS=50
+top_ECO5_RESULTS = $(top_WORK)/results/asap7/dnlc_top/eco5
+top_ECO5_PRE     = $(top_ECO5) run RUN_SCRIPT=$(top_DIR)/eco5.tcl RUN_LOG_NAME_STEM=6_eco \
+  DNLC_ECO_BASE=$(top_ECO4_RESULTS) DNLC_ECO_SIGNOFF_REPORT=$(abspath $(top_ECO4_SIGNOFF)) \
+  DNLC_ECO_BASE_DRC=$(top_WORK)/reports/asap7/dnlc_top/eco4/6_eco_drc.rpt
+top_ECO5_ROUTE   = $(top_ECO5) run RUN_SCRIPT=$(top_DIR)/eco2_route.tcl
+$(eval $(call stage_hash,top,eco5,ECO,$(top_STAMPS)/eco4.done,\
+  flow/lib/eco.tcl flow/lib/eco_slew.tcl flow/lib/eco_stage.tcl flow/lib/clock_leaves.tcl $(top_DIR)/eco2.tcl $(top_DIR)/eco3.tcl $(top_DIR)/eco5.tcl $(top_DIR)/eco2_route.tcl $(top_SDC_ALL) $(top_ECO4_SIGNOFF),$(TOOL_ROAD),\
+  $(top_ECO5_PRE),$(top_ECO5_ROUTE) $(top_ECO2_ROUTES),$(top_ECO5) do-6_report do-gds))
+
+$(top_STAMPS)/eco5.done: $(top_STAMPS)/eco5.hash
+	$(top_ORFS) $(top_ECO5_PRE)
+	$(call eco_route_sessions,$(top_ECO5_ROUTE),$(top_ECO5_RESULTS))
+	$(top_ORFS) $(top_ECO5) do-6_report do-gds
+	cp $< $@
+
+.PHONY: eco5-top
+eco5-top: $(top_STAMPS)/eco5.done
+
 # -----------------------------------------------------------------------------
 # Checks and pictures
 # -----------------------------------------------------------------------------
@@ -407,7 +440,7 @@ image-top-route: route-top
 
 # The routed top as signed: the final database of TOP_VARIANT
 .PHONY: image-top-final
-image-top-final: $(top_STAMPS)/$(if $(filter eco eco2 eco3 eco4,$(TOP_VARIANT)),$(TOP_VARIANT),finish).done
+image-top-final: $(top_STAMPS)/$(if $(filter $(TOP_ECO_VARIANTS),$(TOP_VARIANT)),$(TOP_VARIANT),finish).done
 	IMAGE_ODB=$(top_FINAL)/6_final.odb \
 	  IMAGE_PNG=$(abspath $(top_WORK))/dnlc_top_final.png \
 	  $(call run_script,top,scripts/layout_image.tcl)

@@ -86,16 +86,16 @@ dnlc_top,bench_virus_invalidations_per_cycle,0.999
 dnlc_top,bench_virus_lookups_per_cycle,0.999
 dnlc_top,bench_virus_name_store_accesses_per_cycle,1
 dnlc_top,bench_virus_start_ns,453
-dnlc_top,cell_area_um2,8849.68
+dnlc_top,cell_area_um2,8850.41
 dnlc_top,core_area_um2,93553.5
 dnlc_top,die_area_um2,94917.2
 dnlc_top,excepted_endpoints,1052
 dnlc_top,exceptions,12
-dnlc_top,hold_slack_ns,0.006657
+dnlc_top,hold_slack_ns,0.005444
 dnlc_top,max_delays_ns,0.938
 dnlc_top,period_ns,0.938
-dnlc_top,power_mw,273.859
-dnlc_top,setup_slack_ns,-0.002909
+dnlc_top,power_mw,273.864
+dnlc_top,setup_slack_ns,0.009408
 dnlc_top,synth_cells,43608
 dnlc_top,timed_endpoints,54712
-dnlc_top,wire_length_um,827116
+dnlc_top,wire_length_um,827096

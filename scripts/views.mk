@@ -13,7 +13,7 @@ VIEWS_TOP_RESULTS  ?= $(top_FINAL)
 # make brings those stages up to date first. With both set empty, the views
 # are taken from the results folders as they stand and no stage is run.
 VIEWS_BANK_STAGES  ?= $(bank_FINAL_STAGE) $(bank_STAMPS)/abstract.done
-VIEWS_TOP_STAGES   ?= $(top_STAMPS)/$(if $(filter eco eco2 eco3 eco4,$(TOP_VARIANT)),$(TOP_VARIANT),finish).done
+VIEWS_TOP_STAGES   ?= $(top_STAMPS)/$(if $(filter $(TOP_ECO_VARIANTS),$(TOP_VARIANT)),$(TOP_VARIANT),finish).done
 
 # The block settings come from flow/flow.mk, which must be read first
 ifeq ($(strip $(VIEWS_BANK_RESULTS)),)
