@@ -4,7 +4,7 @@ Murau-DNLC integration notes
 
 Murau-DNLC is the directory-name lookup cache of one file-serving engine of a
 DPU, and the chip holds one block for each of its two engines. The block is
-``dnlc_top``, a hard macro in ASAP7 of 296.32 x 320.32 um (run signoff_1),
+``dnlc_top``, a hard macro in ASAP7 of 296.32 x 320.32 um (run top_route_13),
 which holds four copies of the partition ``dnlc_bank``. Its ports face three
 neighbours: the protocol engine on the north edge, the table walker on the
 south edge, and the chip's register ring and scan on the east edge. The
@@ -12,9 +12,11 @@ ports, fields and rules are given in the Murau-DNLC interface specification,
 and the ring's registers in the Murau-DNLC register map. These notes state
 what the chip must provide and observe.
 
-The partition is signed off (run bank_eco_2). The top is being laid out
-again and is not signed off, so its layout figures in these notes come from
-its last routed run, signoff_1, and are marked with that run.
+The partition is signed off (run bank_eco_2), and the top gives SIGNOFF
+PASS on run top_route_13 after its fifth ECO round; the figures in these
+notes come from those runs, except where a figure is marked with the
+earlier run signoff_1. The clock spread across the hierarchy (107.6 ps at
+SS against 100 ps) is the one target that the signed layout misses.
 
 1 Clocks
 ========
@@ -74,14 +76,11 @@ slow view, 247.2 ps for this bank. Sign-off's mean at the bank's port
 registers is 55.3 ps later than that middle. It is measured on the bank
 alone, with the port's driving cell (``BUFx2_ASAP7_75t_R``) on the clock
 pin, while the views are written without it, and in the top the pin is
-driven by the top's own tree. The flat timing of run top_route_11 (the
-top with this bank) puts the banks' ``clk`` registers at 550.0 to 713.8 ps
-at SS and the top's own at 522.1 to 741.0 ps. In run top_route_11 the
-banks' ``ring_clk`` pins were not delayed, and the ring's registers spread
-over 192.9 ps across the hierarchy at SS against the 100 ps allowed; since
-commit 67f526e the flow delays them the same way, to the mean of the top's
-``ring_clk`` registers, which a trial of the tree stage met with no buffer
-(run top_route_11, section 8). No routed top has that step yet.
+driven by the top's own tree. The flat timing of the signed top (run top_route_13, fifth ECO round)
+puts the banks' ``clk`` registers at 570.8 to 743.6 ps at SS (their own
+spread 70.2 ps) and the top's own at 633.3 to 740.9 ps (late arrivals),
+107.6 ps across the hierarchy against the 100 ps allowed, and ``ring_clk``
+at 72.7 ps across the hierarchy.
 
 The bank's ``ring_clk`` arcs lie 16 to 47 ps below sign-off's mean at its
 ring port registers. The cause has not been traced, and neither figure is
@@ -90,13 +89,20 @@ used by the top.
 1.3 Top insertion delay
 -----------------------
 
-The top's insertion delay, from its ``clk`` pin to the mean of its port
-registers at each corner, will be given from the next signed top. The top's
-tree has changed since its last routed run, and the chip must not balance
-its clocks against the figures of that run. For scale only, sign-off of run
-signoff_1 read a mean arrival at the top's 1,566 ``clk`` port registers of
-608.7 ps at SS, 465.5 ps at TT and 385.9 ps at FF, and at its 49
-``ring_clk`` port registers of 387.3 ps, 293.9 ps and 242.4 ps.
+The top's insertion delay, from its clock pin to sign-off's mean clock
+arrival at its registers, is listed below for the signed top (run
+top_route_13, fifth ECO round). The spread is the largest distance of a
+port register from that mean, against the limit of 46.9 ps on ``clk`` and
+500 ps on ``ring_clk``. The figures are those of ``func``; ``shift`` reads
+the same arrivals.
+
+======  ===============  ===============  ====================  ==================
+corner  ``clk`` mean     ``clk`` spread   ``ring_clk`` mean     ``ring_clk`` spread
+======  ===============  ===============  ====================  ==================
+SS      636.5 ps         42.8 ps          388.6 ps              42.7 ps
+TT      465.6 ps         34.3 ps          289.5 ps              30.4 ps
+FF      368.9 ps         29.9 ps          235.2 ps              23.6 ps
+======  ===============  ===============  ====================  ==================
 
 2 Resets
 ========
@@ -451,9 +457,8 @@ M7     vertical    0.544 um pairs at a 5.4 um pitch, five pairs 1.6 um apart on
                    fill queue, down to the banks' M6 power pins
 =====  ==========  ===============================================================
 
-This is the grid of the flow, chosen in run top_grid_2. The last routed top
-with a sign-off verdict (run signoff_1) had three 1.6 um M9 straps a bump
-column, one net a column, and a 1.6 um M8 pair every 25 um.
+This is the grid of the flow, chosen in run top_grid_2, on which the top is
+signed (run top_route_13).
 
 9.3 IR drop
 -----------
@@ -464,26 +469,25 @@ clock gate, counted from the bumps. The package must hold the bumps to their
 nominal supply, since no part of the block's limit is left for the drop
 outside it. The SRAMs take an estimated 108 mW under the virus, and the
 block's full virus power is measured from the virus run's activity. Sign-off
-of run signoff_1 read 274 mW at TT for the whole block, the four banks
+of the signed top read 273.9 mW at TT for the whole block, the four banks
 included.
 
 The drops of the top and of a partition add at every cell of the partition,
 so each level has a share of the limits (specification, section 11.2). The
 shares at the virus power itself, in millivolts at the TT supply of 0.7 V,
-are listed below with the drops measured so far.
+are listed below with the drops of the signed levels (runs bank_eco_2 and
+top_route_13, fifth ECO round).
 
 ======================================  ==============  ==============  ==================================
-level                                   rail share      clock share     measured on a rail
+level                                   rail share      clock share     measured
 ======================================  ==============  ==============  ==================================
-``dnlc_top``, bumps to partition pins   1.3% (9.1 mV)   1.3% (9.1 mV)   6.85% VDD, 6.02% VSS (signoff_1);
-                                                                        1.26% VDD, 1.14% VSS re-solved
-                                                                        with the flow's grid (top_route_7)
-``dnlc_bank``, pins to cells            1.1% (7.7 mV)   0.3% (2.1 mV)   0.67% VDD, 0.69% VSS
-                                                                        (bank_eco_2); worst clock
-                                                                        cell 0.32% VDD, 0.28% VSS
+``dnlc_top``, bumps to partition pins   1.3% (9.1 mV)   1.3% (9.1 mV)   1.26% VDD, 1.19% VSS; worst
+                                                                        clock cell 1.03% VDD
+``dnlc_bank``, pins to cells            1.1% (7.7 mV)   0.3% (2.1 mV)   0.67% VDD, 0.69% VSS; worst
+                                                                        clock cell 0.32% VDD, 0.28% VSS
                                                                         (bank_route_6, same tree)
-sum, at 1.25 times the virus power      3%              2%              8.4%, and 8.1% at a clock buffer
-                                                                        (signoff_1)
+sum, at 1.25 times the virus power      3%              2%              2.38% VDD, 2.35% VSS; 1.95% VDD
+                                                                        and 1.84% VSS at a clock cell
 ======================================  ==============  ==============  ==================================
 
 Sign-off holds each level to its rail share at every node, and the
@@ -493,57 +497,35 @@ The signed bank's worst clock cell is a leaf buffer of its register tree
 (``clkbuf_leaf_12_clk_regs``, 2.25 mV, 0.32% of VDD, run bank_route_6,
 whose tree the ECO of run bank_eco_2 left alone), just above the bank's
 clock share. At that buffer the top's drop at the bank's pins must stay
-below 1.28% (9.0 mV) for the sum to pass, and the flow's top grid
-re-solves to 1.16% (8.1 mV) at the banks' pins, about 1.85% combined.
+below 1.28% (9.0 mV) for the sum to pass. On the signed top it is 1.24%
+(8.66 mV, at ``u_bank2``), and the sum there is 1.95%.
 
 10 Known limitations
 ====================
 
 The block's open items that concern the chip are listed below with the
-runs that measured them. Until the top is signed off, the figures of run
-signoff_1 are the latest for the top.
+runs that measured them.
 
 ==============================  ==================================================  =========================
 item                            figure                                              source
 ==============================  ==================================================  =========================
-top's IR share not yet judged   6.85% of VDD against 1.3% with the first grid;      runs signoff_1,
-                                1.26% of VDD and 1.14% of VSS with the flow's grid  top_route_7
-                                solved again on the same load
-combined drop at bank clocks    0.32% in the bank at a leaf clock buffer plus       runs bank_route_6 and
-                                1.16% of the top at the bank's pins: about 1.85%    top_route_7 (re-solved)
-                                at 1.25 times the virus power, against 2%; not
-                                measured on an assembled top
-skew across the hierarchy       211.1 ps at SS and 134.4 ps at FF, against 100 ps   run signoff_1, flat check
-bank's internal skew, flat      117.5 ps at SS and 83.7 ps at FF over 8,107 sinks,  run signoff_1, flat check
-                                against 80 ps
+skew across the hierarchy       ``clk`` 107.6 ps at SS and 86.5 ps at FF, against   run top_route_13, flat
+                                100 ps; ``ring_clk`` 72.7 ps, met                   check
+combined drop at bank clocks    1.95% at 1.25 times the virus power, against 2%     run top_route_13,
+                                                                                    ``make ir-combined``
 invalidation has no response    ..                                                  interface specification,
                                                                                     section 4.3
 SRAM views typical only         timing and power that rest on them are estimates    specification, section 4
 ==============================  ==================================================  =========================
 
-The top's drop with the flow's grid (bumps alternating along rows and
-columns, specification section 11.1) comes from the drop solved again in
-OpenROAD on the placement and power of run signoff_1, which only ranks
-grids. The figure that counts will come from sign-off on a top built with
-this grid, which has not run. The bank's SRAM clock buffers stand in the
-gap between its SRAM columns, where the bank's own drop is highest; since
-run bank_route_6 they sit under an M5 pair of their own and the upper
-clock tree on the M5 pairs, which took the bank's worst clock cell from
-0.70% to 0.32% (specification, section 11.1).
-
-The skews are those of the project's flat timing across both levels
-(record of run signoff_1, section 3). In that run the top's registers
-averaged 652 ps at SS and the banks' 536 ps, so the top's register tree
-ended about 115 ps after the banks' registers. The bank's internal skew
-counts the SRAM clock pins, from the set-state registers (434 ps) to the
-child arrays' clock pins (620 ps). Sign-off's own skew of the bank of run
-bank_route_5 is 45.5 ps, but it counts registers only, not macro clock
-pins. Since run bank_route_5 the bank's SRAMs are clocked a tree level
-earlier (359 to 373 ps against registers at 316 to 364 ps in the bank's
-tree estimate), and the top's SRAM clocks, its distant leaf registers and
-the delay ahead of the bank clock pins (section 1.2) have changed too. The
-flat check has not yet run on a routed top with the bank of run
-bank_route_5.
+The skews are those of the project's flat timing across both levels. The
+banks' registers lie within the top's spread at SS (570.8 to 743.6 ps, the
+latest being the banks' SRAM clock pins), and the spread across the
+hierarchy is set by the top's own registers, from the miss table's queue
+entries (633.3 ps, late arrival) to its entry 30 (740.9 ps). A clock that
+the chip gives the block with a skew of its own between ``clk`` and its
+neighbours' clocks adds to the port budgets of section 3, not to this
+spread.
 
 An invalidation has no response (Murau-DNLC interface specification, section
 4.3), so the engine is never told that one has taken effect. Its effect is

@@ -71,7 +71,22 @@ Setup is checked at SS, hold at SS and FF, and power and IR drop at TT.
 
 The requirements estimated a partition at about 26,000 instances and the
 top at about 17,000 of its own. The first synthesis and placement replace
-both estimates with the counts above.
+both estimates with the counts above. The final counts, from sign-off's
+figures on the signed bank (run bank_eco_2) and the signed top (run
+top_route_13, fifth ECO round), are listed below. Placed cells are the
+standard cells of the final database without taps and fill, so they
+include the clock trees, the scan flops and the buffers of the timing
+repairs.
+
+==============  ==========  ================  =============
+level           estimate    synthesized       placed
+==============  ==========  ================  =============
+``dnlc_bank``   26,000      27,918            38,132
+``dnlc_top``    17,000      43,608            56,025
+chip            121,000     155,280           208,553
+==============  ==========  ================  =============
+
+The chip's counts take the partition four times.
 
 ``BANK_QUEUE_DEPTH`` is the parameter that moves the partition's size most.
 The requirements accept 2 to 8, and the credit loop of 4 cycles (section
@@ -1271,6 +1286,31 @@ copy.
 Dynamic drop and electromigration are not analysed. The kit's technology
 LEF has no current-density limits, and no vector-based or vectorless
 dynamic analysis is run.
+
+11.5 IR figures
+---------------
+
+The figures below come from the signed bank (run bank_eco_2, whose grid and
+tree are those of run bank_route_6) and the signed top (run top_route_13,
+fifth ECO round, ``make ir-combined``), at the virus power for each level
+and at 1.25 times it combined. The maps of both rails are
+``doc/images/dnlc_top_ir_vdd.png`` and ``dnlc_top_ir_vss.png``, and the
+worst instance of each class is listed in the run's record.
+
+=======================  ==============  ==============  ========
+figure                   VDD             VSS             limit
+=======================  ==============  ==============  ========
+bank, all cells          0.67%           0.69%           1.1%
+bank, clock cells        0.32%           0.28%           0.3%
+top, all cells           1.26%           1.01%           1.3%
+top, partition pins      1.24%           1.19%           1.3%
+top, clock cells         1.03%           0.86%           1.3%
+combined, all cells      2.38%           2.35%           3%
+combined, clock cells    1.95%           1.84%           2%
+=======================  ==============  ==============  ========
+
+The bank's worst clock buffer on VDD is 0.02 points over its share, and the
+combined figure at that buffer is met with 0.05 points to spare.
 
 12 Test
 =======

@@ -45,6 +45,7 @@ top_route_12 R2   dnlc_top   eco2    9.1         0.0        10.0    0         1,
 top_route_13 R2   dnlc_top   eco2    -15.3       -380.8     9.6     0         0      94,917 die        b52308e, a525376
 top_route_13 R3   dnlc_top   eco3    -4.6        -5.0       0.2     0         0      94,917 die        1a0a01b
 top_route_13 R4   dnlc_top   eco4    -2.9        -2.9       6.7     0         0      94,917 die        851e107
+top_route_13 R5   dnlc_top   eco5    9.4         0          5.4     0         0      94,917 die        5d2c856
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
 For top_route_2 the WNS and hold are the flow's estimates after the repair
@@ -91,8 +92,9 @@ at FF; its overflow is that of its global route.
 top_route_12 R2 is the second ECO round on it: WNS, TNS and hold are the
 round's own estimate before its route, and its DRC the 1,520 markers at which
 the route stalled after DRT-1231; it has no result.
-top_route_13 R2 to R4 are the second to fourth ECO rounds on top_route_12's
+top_route_13 R2 to R5 are the second to fifth ECO rounds on top_route_12's
 routed top, each routed in sessions of its own and judged by a full
 sign-off (R2 SIGNOFF OPEN: slack, clocks; R3 and R4 SIGNOFF FAIL: slack,
-clocks, with their pending rows removed): the WNS and TNS are setup at SS,
-the hold at FF.
+clocks, with their pending rows removed; R5 SIGNOFF PASS): the WNS and TNS
+are setup at SS, the hold at FF. R5's first start, which routed to -37.2 ps
+in the flow's final report, is in its record (section 8.1).

@@ -1,13 +1,14 @@
 =====================================================================
-Run top_route_13: second and third ECO rounds on the routed top
+Run top_route_13: second to fifth ECO rounds on the routed top
 =====================================================================
 
 The layout of run top_route_12 (synthesis to finishing at commit c1c600f,
 first ECO round of commit a9c3481) with the second ECO round of the stage
 ``make -f flow/flow.mk eco2-top`` (variant eco2; commits b52308e and
-a525376) and the third round ``make -f flow/flow.mk eco3-top`` (variant
-eco3). Bank: bank_eco_2 with the views of commit c1c600f. Every stage ran
-at 12 threads.
+a525376) and the third to fifth rounds ``make -f flow/flow.mk eco3-top``
+to ``eco5-top`` (variants eco3 to eco5; commits 1a0a01b, 851e107 and
+5d2c856). Bank: bank_eco_2 with the views of commit c1c600f. Every stage
+ran at 12 threads. The fifth round gives SIGNOFF PASS at ``dnlc_top``.
 
 1 Second round: the route in sessions of its own
 ================================================
@@ -347,8 +348,8 @@ from these tables. The worst instances (``build/signoff/ir_worst.txt``):
 The bank's worst clock buffer on VDD (0.32% against its clock share of
 0.3%) is the one row not met; the combined limits are met on both rails.
 
-7 Open after this run
-=====================
+7 Open after the fourth round
+=============================
 
 - Setup at SS, -2.9 ps on one endpoint (sign-off) and -9.4 ps on 16 in
   flat timing, all on inputs into u_inv_in's copy 1. A hold buffer that
@@ -362,3 +363,159 @@ The bank's worst clock buffer on VDD (0.32% against its clock share of
   gates onto shared upper nets (section 4) holds after a route; the spread
   is for the tree stage to bound, leaf by leaf, in a run from the tree on.
 - Hold at FF is +6.7 ps (sign-off) after the rounds, from +9.6 ps.
+
+8 Fifth round
+=============
+
+``make -f flow/flow.mk eco5-top`` (variant eco5, ``flow/dnlc_top/eco5.tcl``:
+the third round's script on the fourth round's result and its sign-off
+report, ``build/signoff/dnlc_top_eco4``). Three changes answer the fourth
+round's misses. The early port register that sign-off names gets its
+buffer ahead of its clock gate, when all of the gate's registers can wait
+by the step (20 ps) within the port-skew limit less 8 ps, with hold and
+setup as for a capture gate; a session on the fourth round's result found
+all 71 port registers more than 38 ps early under
+``u_fill_queue/u_input_gate``, on its 8 leaves. Hold buffers on the worst
+paths of endpoints short of the setup aim are taken out of the database
+where the hold slack through them, less their delay, stays at the hold aim
+at both corners. The hold repair keeps a setup margin of its own.
+
+8.1 First start (stopped)
+-------------------------
+
+With the fourth round's settings (capture gates delayed by up to 20 ps,
+hold aim 10 ps, the hold repair held to the setup aim of 10 ps) the round
+delayed three capture gates (``u_inv_in`` copies 2 and 4, the lookup
+port's 328 registers), put one buffer ahead of the fill queue's input gate,
+and ``remove_buffers`` refused ``hold17720``:
+
+.. code-block:: text
+
+   [WARNING RSZ-0097] Instance hold17720 cannot be removed because it is not a
+   buffer, functions as a feedthrough port buffer, or is constrained
+   [INFO RSZ-0026] Removed 0 buffers.
+
+The hold repair lifted 277 endpoints from +6.7 ps to the aim with 303
+buffers on the input nets (its last line reads "Inserted 5 hold buffers",
+while the netlists before and after differ by 303 ``hold*`` cells).
+The round read setup +10.4 ps before its route and the flow's final report
+-37.2 ps after it (``inv_data[260]`` into ``u_inv_in/g_copy[1].part[3]``
+behind ``hold18065`` and ``hold18066``, 51.9 and 58.3 ps at SS on 5.2
+and 6.8 fF): a new hold buffer's net has no parasitics in the session
+(EST-0027), so its wire is seen only once routed. Its sign-off was
+stopped; a session on the result put every port register within 37.6 ps
+of the mean at SS, so the gate's buffer mended the port skew.
+
+8.2 Second start
+----------------
+
+``flow.mk`` now leaves the capture gates out, aims hold at 5 ps (sign-off's
+own limit is 0; the fourth round had +6.7 ps at FF), and holds the hold
+repair to a setup margin of 50 ps; ``eco5.tcl`` moves a removed buffer's
+loads to its input net by ``odb``. The run (stage 35 minutes):
+
+.. code-block:: text
+
+   after the constraints' second reading   setup -2.16 ps, hold +6.72 ps
+   hold buffers on failing setup paths     7 found, 5 removed (hold13834,
+                                             hold17719, hold17720, hold17835,
+                                             hold17929); setup -12.46 ps,
+                                             hold -15.97 ps after
+   port skew (fourth round's report)       one BUFx4f ahead of
+                                             u_fill_queue/u_input_gate (80 registers,
+                                             latest 14.0 ps ahead of the mean)
+   slew drivers sized up                   5
+   setup repair                            5 resized (3 to a faster Vt), pins
+                                             swapped on 40
+   hold repair                             11 endpoints, 9 buffers (from -15.97
+                                             ps at u_inv_in/g_copy[1].key[32])
+   after repair (own timing)               setup +10.35 ps with the inputs'
+                                             15 ps, hold +5.20 ps
+   change                                  10 cells added, 5 removed, 10 resized
+                                             or moved; 108 nets routed again
+   route                                   one session: 466, 85, 69, 2, 2, 0
+                                             markers (25 min)
+   flow's final report                     setup +10.3 ps, hold +4.0 ps
+
+Each removal was judged on the same timing with the others in place, so
+``hold17719`` and ``hold17720``, which stand in series, both went, and
+hold read -16.0 ps until the hold repair put its buffers on the branches
+of the registers that need them (``key[32]``'s among them). The script
+stays as it ran; judging the removals one after the other is the better
+rule for a later round.
+
+``signoff run signoff/dnlc_top.toml -D variant=eco5 -D bank_variant=eco -j 12
+--record`` (23 minutes; configuration of commit 5d2c856, whose pending list
+has no slack or clocks row):
+
+.. code-block:: text
+
+   SIGNOFF PASS dnlc_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+     faults, record
+   slack: setup func SS +9.4 ps (inv_data[258] to u_inv_in/g_copy[1].part[49]),
+     TT +149.0, FF +214.3; output setup SS +30.7 ps (miss_data[92]);
+     shift SS +735.8 ps; hold FF +5.4 ps (fill_data[74] to
+     u_fill_queue/input_word[74]), SS +9.3 ps, TT +13.1 ps
+   clocks: port skew clk 42.8 ps at SS (limit 46.9 ps;
+     u_miss_table/g_queue[1].word[193] at 593.7 ps, mean 636.5 ps), 34.3 ps
+     at TT, 29.9 ps at FF; clock slew 59.802 ps at TT (limit 60 ps)
+   ir 1.26% VDD, 1.19% VSS (limit 1.3%)
+   figures: 8,850.4 um2 of cells, 827,096 um of wire, power 273.86 mW,
+     54,712 timed endpoints
+
+9 Checks across the hierarchy on the fifth round
+================================================
+
+The project's own checks on the fifth round's result, run after the
+sign-off above (``make flat-timing clock-skew ir-combined ir-maps
+own-checks-top scan-sim-top TOP_VARIANT=eco5``):
+
+==============================  ================================================  ==================
+check                           figure                                            limit
+==============================  ================================================  ==================
+``make flat-timing``            setup +0.3 ps at SS (inv_data[258] into           no violation
+                                u_inv_in/g_copy[1].part[49]), +173.5 ps at FF;
+                                hold +10.9 ps at SS, +9.3 ps at FF; shift met
+``make clock-skew``             partition 70.2 ps at SS, 66.5 ps at FF;           80 ps; 100 ps
+                                hierarchy clk 107.6 ps at SS (the top's
+                                registers from 633.3 ps, u_miss_table/g_queue[1],
+                                to 740.9 ps, u_miss_table/g_entry[30]), 86.5 ps
+                                at FF; ring_clk 72.7 ps at SS, 70.6 ps at FF
+``make ir-combined``            rails: VDD 2.38%, VSS 2.35%; clock cells: VDD     3%; 2%
+                                1.95%, VSS 1.84% (the bank's
+                                clkbuf_leaf_12_clk_regs in u_bank2, u_bank3)
+``make own-checks-top``         SLVT 6.3% of the top's 56,025 cells, 12.3% of     25%; 10 um
+                                the chip's 208,553; channel 9.46 um
+``make scan-sim-top``           128 chains, 45,292 flops, no failure              every chain
+==============================  ================================================  ==================
+
+The worst-instance table of section 6 reads the same to the hundredth of a
+millivolt on this round (``build/signoff/ir_worst.txt``), and ``make
+ir-maps`` drew the maps again from it. Flat timing now meets setup, with
+0.3 ps to spare on the input that sign-off reads at +9.4 ps.
+
+The hierarchy spread fell from 115.8 to 107.6 ps: the fill queue's input
+registers no longer set its early end. A session on the result counts 561
+of the top's registers more than 100 ps ahead of the latest, under 20
+clock gates (the miss table's queue entries and header, the lookup skid
+slots, the response arbiter's port and next-beat registers); the latest are
+the miss table's entry 30 (72 registers within 8 ps of 740.9 ps). Moving
+either end by 8 ps touches gates whose hold (the queue entries at 10.7 to
+11.4 ps) or outputs (the header gate's registers at +16.3 ps) leave no room
+for a step of one buffer.
+
+10 Open after this run
+======================
+
+- ``clk`` across the hierarchy, 107.6 ps at SS against 100 ps, after four
+  attempts (the tree stage's lift of late gates, record top_route_12
+  section 1.3; the early side delayed on the routed top, section 1.1; late
+  gates lifted, section 4; the fill queue's input gate, section 8). It
+  stays in ``signoff/pending`` with this figure. A tree that balances the
+  top's gated groups leaf by leaf against the miss table's entry groups is
+  the fix, in a run from the tree stage on.
+- Clock slew at TT is 59.802 ps against 60 ps, and flat setup +0.3 ps:
+  both met, with little to spare.
+- A clean-checkout ``make signoff`` at commit 5d2c856 (the bank, then the
+  top with five ECO rounds and a full sign-off after each) takes longer
+  than one working session, so it runs in two parts.

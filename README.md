@@ -10,7 +10,7 @@ hardened bank partition `dnlc_bank` (six SRAMs each) and two SRAMs of its own.
 ![Routed top](doc/images/dnlc_top_route.png)
 
 The picture shows the routed `dnlc_top` of run top_route_13 after its
-fourth ECO round (variant eco4, the top judged in the Status section): the
+fifth ECO round (variant eco5, the top judged in the Status section): the
 four bank partitions two by two, drawn as their abstracts, each with its
 pin edge to the 72 um spine, the top's wiring in the spine, with the miss
 name store and the fill queue at its south end, and the channel between
@@ -34,49 +34,44 @@ and its worst clock cell at 0.32% of the supply. Its timing views were
 written again at commit c1c600f (outputs unloaded, so that the load is not
 counted twice); its layout and sign-off are unchanged.
 
-The top is not signed off: it misses setup by 2.9 ps on one endpoint and
-port skew by 2.4 ps on 7 registers. Its current layout is run top_route_13
-(`runs/top_route_13.rst`): the routed top of run top_route_12 (built from
-synthesis at commit c1c600f with those views and the tree stage of commit
-67f526e, first ECO round of commit a9c3481) with three more ECO rounds on
-its routed database, each on the previous round's extracted parasitics and
-sign-off report, each routing only its own changed nets in sessions of its
-own (`make -f flow/flow.mk eco2-top`, `eco3-top`, `eco4-top`; variants
-eco2 to eco4). The rounds' own timing had read every input 23.8 ps better
-and every output 23.8 ps worse than sign-off, because the port budgets'
-reference register was picked before the parasitics were read; the third
-and fourth rounds read the constraints again after them and match
-sign-off within about 1 ps before their route. The full sign-off of the
-fourth round (`signoff run signoff/dnlc_top.toml --record`, variant eco4,
-configuration of commit 1a0a01b with the pending rows of slack and clocks
-removed, so that a pass would show) gives SIGNOFF FAIL: 27 checks pass;
-slack fails on setup at SS, -2.9 ps on one of 26,790 endpoints (the input
-`inv_data[288]` into `u_inv_in/g_copy[1].part[48]`, whose input net carries
-two hold buffers ahead of its split to a hold-critical register); clocks
-fail on port skew, 49.3 ps at SS against 46.9 ps on 7 registers of the fill
-queue's input gate. Clock slew (60.07 ps on the third round) is met; hold
-is met in both modes at both corners; electrical, IR (1.26% against the
-top's 1.3%), DRC, LVS, routing, equivalence, gate-level simulation,
-crossings and power pass. Both items are listed in `signoff/pending`; with
-those rows, a run of the slack, clocks and electrical groups alone gives
-electrical PASS and slack and clocks OPEN.
+The top gives SIGNOFF PASS at `dnlc_top` with 29 checks passed: setup
++9.4 ps at SS, hold +5.4 ps at FF, port skew 42.8 ps against 46.9 ps, clock
+slew 59.8 ps against 60 ps, IR 1.26% against the top's 1.3%, with DRC,
+LVS, routing, equivalence, gate-level simulation, crossings and power
+passed. Its layout is run top_route_13 (`runs/top_route_13.rst`): the
+routed top of run top_route_12 (built from synthesis at commit c1c600f with
+those views and the tree stage of commit 67f526e, first ECO round of commit
+a9c3481) with four more ECO rounds on its routed database, each on the
+previous round's extracted parasitics and sign-off report, each routing
+only its own changed nets (`make -f flow/flow.mk eco2-top` to `eco5-top`;
+variants eco2 to eco5). The fifth round (commit 5d2c856) delayed the fill
+queue's input gate as a whole for the port skew, took five hold buffers
+off input paths that missed setup, and kept a 50 ps setup margin in its
+hold repair, whose new nets the round's own timing sees without their
+wires. The sign-off is `signoff run signoff/dnlc_top.toml --record`
+(variant eco5) with the configuration of commit 5d2c856.
 
-Of the exit criteria, the combined static drop on the assembled top is met
-at 1.25 times the virus power (`make ir-combined` on the fourth round:
-2.38% on VDD and 2.35% on VSS against 3%, 1.95% and 1.84% at the worst clock cell against 2%), with its maps in `doc/images/dnlc_top_ir_vdd.png` and
-`_vss.png` and the worst instances in `runs/top_route_13.rst` (section
-6), drawn from that run, which is not signed off. Flat timing across the
-hierarchy meets hold at SS and FF in both modes (+14.8 ps, +9.3 ps) and
-misses setup at SS by 9.4 ps (16 endpoints, the same inputs, which flat
-timing reads 13 ps worse than sign-off, since it counts the port budgets
-from the mean over the banks' registers too). Clock skew across the
-hierarchy is met at FF and for `ring_clk` (72.7 ps at SS), and missed for
-`clk` at SS, 115.8 ps against 100 ps.
+Of the project's own checks on the same layout, one misses, so the design
+as a whole is not signed off. Flat timing across the hierarchy meets setup and hold in both
+modes at SS and FF (setup +0.3 ps at SS, hold +10.9 ps at SS and +9.3 ps
+at FF), and the combined static drop is met at 1.25 times the virus power
+(`make ir-combined`: 2.38% on VDD and 2.35% on VSS against 3%, 1.95% and
+1.84% at the worst clock cell against 2%), with its maps in
+`doc/images/dnlc_top_ir_vdd.png` and `_vss.png` and the worst instances in
+`runs/top_route_13.rst` (sections 6 and 9). Clock skew across the hierarchy
+is met at FF and for `ring_clk`, and missed for `clk` at SS, 107.6 ps
+against 100 ps, after four attempts; it stands in `signoff/pending`. The
+clean-checkout `make signoff` of commit 5d2c856, from which the table
+below is to come, has been started and has not finished: with five top ECO
+rounds and a full sign-off after each it takes longer than one working
+session.
 
 The figures below come from run bank_eco_2 (bank, commit 1cf01ca) and run
 top_route_13 (top layout of commits c1c600f and a9c3481 with the rounds of
-commits a525376, 1a0a01b and 851e107, judged with the configuration of
-commit 1a0a01b), unless a row names another run.
+commits a525376, 1a0a01b, 851e107 and 5d2c856, judged with the
+configuration of commit 5d2c856), unless a row names another run. They were
+made in the build folder of the working checkout, not yet by one
+clean-checkout `make signoff`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -94,14 +89,14 @@ commit 1a0a01b), unless a row names another run.
 | bank power on the virus window at TT | .. | 53.78 mW | bank_eco_2 |
 | top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | top_route_13 |
 | top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | top_route_13 (`make own-checks-top`) |
-| top setup and hold (`signoff`, bank views) | no violation | setup -2.9 ps at SS (1 endpoint), met at TT and FF and in `shift`; hold +6.7 ps (FF), +10.4 ps (SS) | top_route_13 |
-| flat timing across the hierarchy | no violation | setup -9.4 ps (SS, 16 endpoints), met at FF and in `shift`; hold +14.8 ps (SS), +9.3 ps (FF) | top_route_13 (`make flat-timing`) |
-| clock skew within a partition and across the hierarchy | 80 ps; 100 ps | partition 70.2 ps (SS); hierarchy clk 115.8 ps (SS), 86.5 ps (FF), ring_clk 72.7 ps (SS), 70.6 ps (FF) | top_route_13 (`make clock-skew`) |
-| top clock slew (TT) | 60 ps | 59.8 ps; port skew 49.3 ps against 46.9 ps (SS, 7 registers) | top_route_13 |
+| top setup and hold (`signoff`, bank views) | no violation | setup +9.4 ps (SS), +149.0 ps (TT), +214.3 ps (FF), +735.8 ps in `shift`; hold +5.4 ps (FF), +9.3 ps (SS) | top_route_13 |
+| flat timing across the hierarchy | no violation | setup +0.3 ps (SS), +173.5 ps (FF), met in `shift`; hold +10.9 ps (SS), +9.3 ps (FF) | top_route_13 (`make flat-timing`) |
+| clock skew within a partition and across the hierarchy | 80 ps; 100 ps | partition 70.2 ps (SS); hierarchy clk 107.6 ps (SS, missed), 86.5 ps (FF), ring_clk 72.7 ps (SS), 70.6 ps (FF) | top_route_13 (`make clock-skew`) |
+| top clock slew (TT) and port skew | 60 ps; 46.9 ps | 59.8 ps; port skew 42.8 ps (SS) | top_route_13 |
 | top static IR at the virus power | 1.3% (its share) | 1.26% VDD, 1.19% VSS (at the banks' pins) | top_route_13 |
 | combined IR at 1.25 times the virus power | 3% a rail, 2% at clock cells | rails 2.38% VDD, 2.35% VSS; clock cells 1.95% VDD, 1.84% VSS (the bank's `clkbuf_leaf_12_clk_regs`) | top_route_13 (`make ir-combined`, maps by `make ir-maps`) |
 | top routing, DRC, LVS | clean | no marker, DRC and LVS passed | top_route_13 |
-| SLVT share of instances | at most 25% | bank 14.6% of 38,132; top's own 6.3% of 56,020; chip 12.3% of 208,548 | bank_eco_2 (`make own-checks-bank`), top_route_13 (`own-checks-top`) |
+| SLVT share of instances | at most 25% | bank 14.6% of 38,132; top's own 6.3% of 56,025; chip 12.3% of 208,553 | bank_eco_2 (`make own-checks-bank`), top_route_13 (`own-checks-top`) |
 | scan chains | at most 400 flops, one clock each | bank 24 of at most 353; top 32 of its own, the longest chain 369 | bank_eco_2; top_route_13 |
 | scan shift through every chain at 100 MHz | every chain | bank 24 chains, 8,405 flops, passed; top 128 chains, 45,292 flops, passed | bank_eco_2 (`make scan-sim-bank`); top_route_13 (`make scan-sim-top`) |
 | control outputs known after reset (four-state) | none unknown | 7 outputs (134 bits) known at 746 edges | `make xcheck`, 825b2bf |
@@ -109,24 +104,11 @@ commit 1a0a01b), unless a row names another run.
 
 ## Open items
 
-- The top's setup at SS (slack in `signoff/pending`): -2.9 ps on one
-  endpoint on run top_route_13's fourth ECO round, the input
-  `inv_data[288]` into `u_inv_in/g_copy[1].part[48]`: its input net carries
-  two hold buffers ahead of its split to a register whose hold they mend.
-  Flat timing reads the same inputs at -9.4 ps (16 endpoints), since it
-  counts the port budgets from the mean over the banks' registers too
-  (13 ps later). Next: such a hold buffer on its own branch, or one more
-  buffer ahead of the copy's clock gate (`runs/top_route_13.rst`, section
-  7).
-- The top's port skew (`signoff/pending`): 49.3 ps at SS against 46.9 ps on
-  7 registers of the fill queue's input gate, whose registers the tree
-  clocks early; the fourth round's delayed capture gates moved the port
-  registers' mean later. Clock slew at TT is met (59.8 ps).
 - The ECO rounds' own timing read every input 23.8 ps better and every
   output 23.8 ps worse than sign-off until the third round: the port
   budgets' reference register is picked when the constraints are read, and
   they were read ahead of the parasitics (record top_route_13, section 3).
-  The third and fourth rounds read them again after the parasitics; the
+  The third to fifth rounds read them again after the parasitics; the
   first and second rounds' scripts (`eco.tcl`, `eco2.tcl`) stay as they
   ran, so a run from synthesis repeats their gap and the later rounds
   repair it.
@@ -142,15 +124,28 @@ commit 1a0a01b), unless a row names another run.
   are written without the derate too (`write_timing_model` sets the derates
   aside), so sign-off through them leaves out the bank's own 5% on paths
   into the banks; only flat timing counts it.
-- Clock skew across the hierarchy (100 ps): `clk` 115.8 ps at SS on
-  top_route_13's fourth round, the top's registers from 549.2 ps (the fill
-  queue's input gate) to 741.0 ps (the miss table's entry groups). Lifting
-  every late gate at the tree stage made the spread worse (record
+- Clock skew across the hierarchy (100 ps): `clk` 107.6 ps at SS on
+  top_route_13's fifth round, the top's registers from 633.3 ps (the miss
+  table's queue entries) to 740.9 ps (its entry 30), after four attempts:
+  lifting every late gate at the tree stage made the spread worse (record
   top_route_12, section 1.3); on the routed top, delaying the early side
-  cost 1,486 hold buffers and sent 148 port nets on detours, and lifting 15
-  late gates onto shared upper nets held only in the round's own session
-  (record top_route_13, sections 1.1 and 4). The spread is for the tree
-  stage to bound, leaf by leaf.
+  cost 1,486 hold buffers and sent 148 port nets on detours, lifting 15
+  late gates onto shared upper nets held only in the round's own session,
+  and delaying the fill queue's input gate took it from 115.8 to 107.6 ps
+  (record top_route_13, sections 1.1, 4 and 8). The rest is for the tree
+  stage to bound, leaf by leaf, in a run from the tree on.
+- Clock slew at TT (59.8 ps against 60 ps) and flat setup at SS (+0.3 ps)
+  are met with little to spare.
+- The ECO rounds' own timing sees a new cell's nets without wires until
+  the route, so a hold buffer on a shared input net read about 40 ps
+  faster than routed (the fifth round's first start, record top_route_13,
+  section 8.1); the fifth round holds its hold repair to a 50 ps setup
+  margin for that reason. Its removal of hold buffers judges each one with
+  the others in place, so two in series can both go; its hold repair then
+  mended that (section 8.2).
+- A clean-checkout `make signoff` runs the bank, the top, five top ECO
+  rounds and a full sign-off after each, which takes longer than one
+  working session: it has to be resumed in the same build folder to finish.
 - Hold buffers of run top_route_10 by class (its record, section 4): 3,194
   in all, 1,243 from input ports, 1,067 at the spine SRAMs' write inputs,
   626 between top registers and 258 on scan links. The input-port class,
@@ -160,8 +155,8 @@ commit 1a0a01b), unless a row names another run.
   bank's leaf buffer, 0.32% of the bank's own drop against its clock share
   of 0.3%, plus the top's 1.24% at the bank's pins).
 - The IR maps and worst-instance table are drawn from run top_route_13's
-  fourth round, which is not signed off; the hand-off views of a signed
-  design and release 1.0 wait for a signed top.
+  fifth round, whose top gives SIGNOFF PASS; the hand-off views of it and
+  release 1.0 wait for the clean-checkout `make signoff`.
 - The interface specification gives the invalidation no response (section
   4.3), where the plan answers it with status invalidated; its tag field is
   listed as an unread input in the top's sign-off configuration.
@@ -220,16 +215,15 @@ NUM_CORES=12 SIGNOFF_JOBS=12`.
 Other targets: `make bench`, `make mutants`, `make model` (Murphi, outside
 CI), and the stage targets of `flow/flow.mk` (`synth-bank` to `finish-bank`,
 `eco-bank`, `abstract-bank`, `synth-top` to `finish-top`, `eco-top`,
-`eco2-top`, `eco3-top`, `eco4-top`). Both levels' ECO stages write the
-variant `eco`; the top's rounds after it write `eco2` to `eco4`, each first
+`eco2-top` to `eco5-top`). Both levels' ECO stages write the
+variant `eco`; the top's rounds after it write `eco2` to `eco5`, each first
 signing the round before into `build/signoff/dnlc_top_<variant>` to read
 its clock items (and, from the third, reading the constraints again after
-the parasitics). The chain signs the bank's base run
-unless `BANK_ABSTRACT_VARIANT=eco` is given, and then the `[files]` of
-`signoff/dnlc_bank.toml` must name the variant too. The top is judged from
-its last round (`TOP_VARIANT=eco4`, the sign-off variable `variant`);
-`TOP_VARIANT=eco` to `eco3` judges an earlier round, and `TOP_VARIANT=base`
-the routed top without any.
+the parasitics). The top reads the views of the bank's variant `eco`
+(`BANK_ABSTRACT_VARIANT`), which is the bank that is signed. The top is
+judged from its last round (`TOP_VARIANT=eco5`, the sign-off variable
+`variant`); `TOP_VARIANT=eco` to `eco4` judges an earlier round, and
+`TOP_VARIANT=base` the routed top without any.
 
 ## Tools
 
