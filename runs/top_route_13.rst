@@ -463,6 +463,13 @@ has no slack or clocks row):
    figures: 8,850.4 um2 of cells, 827,096 um of wire, power 273.86 mW,
      54,712 timed endpoints
 
+With ``--release`` and folders of their own (``build/signoff/release_dnlc_bank``,
+``release_dnlc_top``), on the same build at commit 5cd9465, ``signoff run``
+gives SIGNOFF PASS at ``dnlc_bank`` (29 passed, the variant eco of run
+bank_eco_2) and at ``dnlc_top`` (30 passed; 37 minutes beside another
+run), the check ``record`` passing 52 of 52 figures against
+``runs/signoff.csv`` at each level.
+
 9 Checks across the hierarchy on the fifth round
 ================================================
 
@@ -499,10 +506,35 @@ registers no longer set its early end. A session on the result counts 561
 of the top's registers more than 100 ps ahead of the latest, under 20
 clock gates (the miss table's queue entries and header, the lookup skid
 slots, the response arbiter's port and next-beat registers); the latest are
-the miss table's entry 30 (72 registers within 8 ps of 740.9 ps). Moving
-either end by 8 ps touches gates whose hold (the queue entries at 10.7 to
-11.4 ps) or outputs (the header gate's registers at +16.3 ps) leave no room
-for a step of one buffer.
+the miss table's entry 30 (72 registers within 8 ps of 740.9 ps). A trial
+session on the result, not routed and not kept, put one ``BUFx4f`` ahead of
+each of those gates whose registers could wait 20 ps (enable and register
+hold as for a capture gate, outputs with 30 ps of setup): 19 of the 20
+took one, but the miss table's header gate (216 registers, 635.9 ps) could
+not, since its registers' outputs have +16.3 ps of setup, and the spread
+read 105.0 ps with 11 hold endpoints below 0. Both ends would have to
+move, which the rounds on the routed top have not managed (sections 1.1
+and 4).
+
+``make views`` on the same build wrote the 20 hand-off views of both
+levels and ``build/views/MANIFEST.tsv`` (commit 5cd9465; the top's from
+variant eco5, the bank's from variant eco):
+
+.. code-block:: text
+
+   block      view     corner_or_mode  file                             bytes
+   dnlc_bank  gds      -               dnlc_bank/dnlc_bank.gds           53,598,184
+   dnlc_bank  lef      -               dnlc_bank/dnlc_bank.lef              174,201
+   dnlc_bank  liberty  SS, TT, FF      dnlc_bank/dnlc_bank_*.lib        about 825,000 each
+   dnlc_bank  netlist  -               dnlc_bank/dnlc_bank.v              6,303,202
+   dnlc_bank  spef     SS,TT,FF        dnlc_bank/dnlc_bank.spef          62,623,894
+   dnlc_bank  sdc      func, shift     dnlc_bank/dnlc_bank_{func,shift,common}.sdc
+   dnlc_top   gds      -               dnlc_top/dnlc_top.gds            157,791,016
+   dnlc_top   lef      -               dnlc_top/dnlc_top.lef                236,044
+   dnlc_top   liberty  SS, TT, FF      dnlc_top/dnlc_top_*.lib          about 1,084,000 each
+   dnlc_top   netlist  -               dnlc_top/dnlc_top.v               10,518,053
+   dnlc_top   spef     SS,TT,FF        dnlc_top/dnlc_top.spef           115,723,666
+   dnlc_top   sdc      func, shift     dnlc_top/dnlc_top_{func,shift,common}.sdc
 
 10 Open after this run
 ======================

@@ -49,7 +49,10 @@ queue's input gate as a whole for the port skew, took five hold buffers
 off input paths that missed setup, and kept a 50 ps setup margin in its
 hold repair, whose new nets the round's own timing sees without their
 wires. The sign-off is `signoff run signoff/dnlc_top.toml --record`
-(variant eco5) with the configuration of commit 5d2c856.
+(variant eco5) with the configuration of commit 5d2c856. With `--release`,
+on the same build, both levels give SIGNOFF PASS (the bank 29 checks, the
+top 30, the recorded figures of `runs/signoff.csv` among them); the
+release's own runs come from the clean-checkout `make signoff` below.
 
 Of the project's own checks on the same layout, one misses, so the design
 as a whole is not signed off. Flat timing across the hierarchy meets setup and hold in both
