@@ -277,11 +277,12 @@ port                     dir  bits  edge  layers  from (um)  to (um)  pitch (um)
 ``rsp_valid``            out  1     west  M4      140.748    140.748  ..          ..
 =======================  ===  ====  ====  ======  =========  =======  ==========  =====
 
-Both tables were written by ``scripts/pin_table.tcl`` from the final
-databases, with the command below and ``PINS_ODB`` set to
-``build/dnlc_top/results/asap7/dnlc_top/base/6_final.odb`` of run signoff_1
-and to ``build/dnlc_bank/results/asap7/dnlc_bank/base/6_final.odb`` of run
-bank_route_4.
+Both tables were written by ``scripts/pin_table.tcl`` with the command
+below, from ``build/dnlc_top/results/asap7/dnlc_top/base/6_final.odb`` of
+run signoff_1 and ``build/dnlc_bank/results/asap7/dnlc_bank/base/6_final.odb``
+of run bank_route_4. Written again from the signed databases (the variant
+eco5 of run top_route_13 and the variant eco of run bank_eco_2), both
+tables came out the same.
 
 .. code-block:: sh
 

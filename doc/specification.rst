@@ -931,6 +931,21 @@ top_route_11).
 distributed to the five ring nodes. It is asynchronous to ``clk``, and the
 crossings in the ring nodes are the only paths between the two clocks.
 
+On the signed top (run top_route_13, fifth ECO round) sign-off reads the
+mean ``clk`` arrival at the top's registers at 636.5 ps at SS, 465.6 ps at
+TT and 368.9 ps at FF, every port register within 42.8 ps of it at SS
+(limit 46.9 ps), and 59.8 ps of clock slew at TT at worst (limit 60 ps).
+The ECO rounds on the routed top changed the tree at its clock gates and
+leaves only: 12 buffers ahead of the gates of registers that end failing
+input paths (the invalidation port's five copies, copy 1 twice, the lookup
+port twice and the four response channels' heads), 15 gates lifted a level
+in the third round, two buffers ahead of leaves and one ahead of the fill
+queue's input gate for the port skew, and leaf drivers sized up for the
+clock slew. The project's flat check reads 70.2 ps of skew within each
+partition and 107.6 ps across the hierarchy at SS (86.5 ps at FF), against
+80 ps and 100 ps. The top's own registers set that spread, from the miss
+table's queue entries to its entry 30.
+
 9.2 Clock offset budget
 -----------------------
 
