@@ -234,11 +234,11 @@ $(eval $(call stage,top,finish,Finishing,$(top_STAMPS)/route.done,\
   do-finish do-gds))
 
 # Timing repair on the routed top, written as the variant eco, as the bank's
-# above, and the rounds after it below (eco2 to eco5). The top is judged
+# above, and the rounds after it below (eco2 to eco6). The top is judged
 # from the last round's variant; TOP_VARIANT names another (base: the
 # routed top without any round).
-TOP_VARIANT ?= eco5
-TOP_ECO_VARIANTS = eco eco2 eco3 eco4 eco5
+TOP_VARIANT ?= eco6
+TOP_ECO_VARIANTS = eco eco2 eco3 eco4 eco5 eco6
 top_FINAL   = $(top_WORK)/results/asap7/dnlc_top/$(TOP_VARIANT)
 top_ECO = FLOW_VARIANT=eco DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5 \
           DNLC_ECO_BANK_HOLD_PS=15
@@ -383,6 +383,22 @@ $(top_STAMPS)/eco5.done: $(top_STAMPS)/eco5.hash
 
 .PHONY: eco5-top
 eco5-top: $(top_STAMPS)/eco5.done
+
+# A sixth round (flow/dnlc_top/eco6.tcl) on the routed result of the fifth:
+# clk's arrival spread across the hierarchy, 107.6 ps at SS after the fifth
+# (limit 100 ps), narrowed by swapping the clock buffers of the latest
+# registers' branches to their SLVT twins, whose layout differs only in the
+# threshold-voltage layers. No cell moves and no wire changes, so the round
+# has no route of its own; it reads no sign-off report, since the spread is
+# the project's own check (flat timing), and it aims at 95 ps on the top's
+# registers, between which every bank register lies.
+top_ECO6 = FLOW_VARIANT=eco6 DNLC_ECO_SPREAD_AIM_PS=95 DNLC_ECO_SPREAD_PASSES=40 \
+           DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=5 DNLC_ECO_INPUT_SETUP_PS=15
+top_ECO6_RESULTS = $(top_WORK)/results/asap7/dnlc_top/eco6
+$(eval $(call stage,top,eco6,ECO,$(top_STAMPS)/eco5.done,\
+  $(top_DIR)/eco6.tcl $(top_SDC_ALL),$(TOOL_ROAD),\
+  $(top_ECO6) run RUN_SCRIPT=$(top_DIR)/eco6.tcl RUN_LOG_NAME_STEM=6_eco DNLC_ECO_BASE=$(top_ECO5_RESULTS),\
+  $(top_ECO6) do-6_report do-gds))
 
 # -----------------------------------------------------------------------------
 # Checks and pictures
