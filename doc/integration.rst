@@ -13,10 +13,10 @@ and the ring's registers in the Murau-DNLC register map. These notes state
 what the chip must provide and observe.
 
 The partition is signed off (run bank_eco_2), and the top gives SIGNOFF
-PASS on run top_route_13 after its fifth ECO round; the figures in these
+PASS on run top_route_13 after its sixth ECO round; the figures in these
 notes come from those runs, except where a figure is marked with the
-earlier run signoff_1. The clock spread across the hierarchy (107.6 ps at
-SS against 100 ps) is the one target that the signed layout misses.
+earlier run signoff_1. The project's checks across the hierarchy (flat
+timing, clock skew, combined IR drop) meet their limits on that layout.
 
 1 Clocks
 ========
@@ -76,11 +76,12 @@ slow view, 247.2 ps for this bank. Sign-off's mean at the bank's port
 registers is 55.3 ps later than that middle. It is measured on the bank
 alone, with the port's driving cell (``BUFx2_ASAP7_75t_R``) on the clock
 pin, while the views are written without it, and in the top the pin is
-driven by the top's own tree. The flat timing of the signed top (run top_route_13, fifth ECO round)
+driven by the top's own tree. The flat timing of the signed top (run top_route_13, sixth ECO round)
 puts the banks' ``clk`` registers at 570.8 to 743.6 ps at SS (their own
-spread 70.2 ps) and the top's own at 633.3 to 740.9 ps (late arrivals),
-107.6 ps across the hierarchy against the 100 ps allowed, and ``ring_clk``
-at 72.7 ps across the hierarchy.
+spread 70.2 ps, the latest being their SRAM clock pins; their registers'
+late arrivals lie from 659.2 to 722.2 ps) and the top's own at 633.3 to
+728.0 ps (late arrivals), 94.7 ps across the hierarchy against the 100 ps
+allowed, and ``ring_clk`` at 72.7 ps across the hierarchy.
 
 The bank's ``ring_clk`` arcs lie 16 to 47 ps below sign-off's mean at its
 ring port registers. The cause has not been traced, and neither figure is
@@ -91,7 +92,7 @@ used by the top.
 
 The top's insertion delay, from its clock pin to sign-off's mean clock
 arrival at its registers, is listed below for the signed top (run
-top_route_13, fifth ECO round). The spread is the largest distance of a
+top_route_13, sixth ECO round). The spread is the largest distance of a
 port register from that mean, against the limit of 46.9 ps on ``clk`` and
 500 ps on ``ring_clk``. The figures are those of ``func``; ``shift`` reads
 the same arrivals.
@@ -99,9 +100,9 @@ the same arrivals.
 ======  ===============  ===============  ====================  ==================
 corner  ``clk`` mean     ``clk`` spread   ``ring_clk`` mean     ``ring_clk`` spread
 ======  ===============  ===============  ====================  ==================
-SS      636.5 ps         42.8 ps          388.6 ps              42.7 ps
-TT      465.6 ps         34.3 ps          289.5 ps              30.4 ps
-FF      368.9 ps         29.9 ps          235.2 ps              23.6 ps
+SS      635.2 ps         41.5 ps          388.6 ps              42.7 ps
+TT      464.9 ps         33.6 ps          289.5 ps              30.4 ps
+FF      368.5 ps         29.5 ps          235.2 ps              23.6 ps
 ======  ===============  ===============  ====================  ==================
 
 2 Resets
@@ -281,8 +282,8 @@ Both tables were written by ``scripts/pin_table.tcl`` with the command
 below, from ``build/dnlc_top/results/asap7/dnlc_top/base/6_final.odb`` of
 run signoff_1 and ``build/dnlc_bank/results/asap7/dnlc_bank/base/6_final.odb``
 of run bank_route_4. Written again from the signed databases (the variant
-eco5 of run top_route_13 and the variant eco of run bank_eco_2), both
-tables came out the same.
+eco5 of run top_route_13, whose sixth round moves no cell, and the variant
+eco of run bank_eco_2), both tables came out the same.
 
 .. code-block:: sh
 
@@ -477,7 +478,7 @@ The drops of the top and of a partition add at every cell of the partition,
 so each level has a share of the limits (specification, section 11.2). The
 shares at the virus power itself, in millivolts at the TT supply of 0.7 V,
 are listed below with the drops of the signed levels (runs bank_eco_2 and
-top_route_13, fifth ECO round).
+top_route_13, sixth ECO round).
 
 ======================================  ==============  ==============  ==================================
 level                                   rail share      clock share     measured
@@ -510,8 +511,9 @@ runs that measured them.
 ==============================  ==================================================  =========================
 item                            figure                                              source
 ==============================  ==================================================  =========================
-skew across the hierarchy       ``clk`` 107.6 ps at SS and 86.5 ps at FF, against   run top_route_13, flat
-                                100 ps; ``ring_clk`` 72.7 ps, met                   check
+skew across the hierarchy       ``clk`` 94.7 ps at SS and 86.5 ps at FF, against    run top_route_13, flat
+                                100 ps, met with 5.3 ps to spare; ``ring_clk``      check
+                                72.7 ps
 combined drop at bank clocks    1.95% at 1.25 times the virus power, against 2%     run top_route_13,
                                                                                     ``make ir-combined``
 invalidation has no response    ..                                                  interface specification,
@@ -523,7 +525,7 @@ The skews are those of the project's flat timing across both levels. The
 banks' registers lie within the top's spread at SS (570.8 to 743.6 ps, the
 latest being the banks' SRAM clock pins), and the spread across the
 hierarchy is set by the top's own registers, from the miss table's queue
-entries (633.3 ps, late arrival) to its entry 30 (740.9 ps). A clock that
+entries (633.3 ps, late arrival) to its entry 15 (728.0 ps). A clock that
 the chip gives the block with a skew of its own between ``clk`` and its
 neighbours' clocks adds to the port budgets of section 3, not to this
 spread.

@@ -73,7 +73,7 @@ The requirements estimated a partition at about 26,000 instances and the
 top at about 17,000 of its own. The first synthesis and placement replace
 both estimates with the counts above. The final counts, from sign-off's
 figures on the signed bank (run bank_eco_2) and the signed top (run
-top_route_13, fifth ECO round), are listed below. Placed cells are the
+top_route_13, sixth ECO round), are listed below. Placed cells are the
 standard cells of the final database without taps and fill, so they
 include the clock trees, the scan flops and the buffers of the timing
 repairs.
@@ -931,20 +931,26 @@ top_route_11).
 distributed to the five ring nodes. It is asynchronous to ``clk``, and the
 crossings in the ring nodes are the only paths between the two clocks.
 
-On the signed top (run top_route_13, fifth ECO round) sign-off reads the
-mean ``clk`` arrival at the top's registers at 636.5 ps at SS, 465.6 ps at
-TT and 368.9 ps at FF, every port register within 42.8 ps of it at SS
-(limit 46.9 ps), and 59.8 ps of clock slew at TT at worst (limit 60 ps).
+On the signed top (run top_route_13, sixth ECO round) sign-off reads the
+mean ``clk`` arrival at the top's port registers at 635.2 ps at SS,
+464.9 ps at TT and 368.5 ps at FF, every port register within 41.5 ps of
+it at SS (limit 46.9 ps), and 59.8 ps of clock slew at TT at worst (limit
+60 ps).
 The ECO rounds on the routed top changed the tree at its clock gates and
 leaves only: 12 buffers ahead of the gates of registers that end failing
 input paths (the invalidation port's five copies, copy 1 twice, the lookup
 port twice and the four response channels' heads), 15 gates lifted a level
 in the third round, two buffers ahead of leaves and one ahead of the fill
-queue's input gate for the port skew, and leaf drivers sized up for the
-clock slew. The project's flat check reads 70.2 ps of skew within each
-partition and 107.6 ps across the hierarchy at SS (86.5 ps at FF), against
-80 ps and 100 ps. The top's own registers set that spread, from the miss
-table's queue entries to its entry 30.
+queue's input gate for the port skew, leaf drivers sized up for the clock
+slew, and, in the sixth round, the 140 buffers and inverters below the
+clock gates of the miss table's entries 9, 16, 17, 21, 24, 26, 28, 29 and
+30 swapped from LVT to SLVT, whose cells have the same outline and pins,
+which brought those entries' registers about 12 to 16 ps earlier. The
+project's flat check reads 70.2 ps of skew within each partition and
+94.7 ps across the hierarchy at SS (86.5 ps at FF), against 80 ps and
+100 ps. The top's own registers set that spread at SS, from the miss
+table's queue entries (633.3 ps) to its entry 15 (728.0 ps); every bank
+register lies between them.
 
 9.2 Clock offset budget
 -----------------------
@@ -1307,7 +1313,7 @@ dynamic analysis is run.
 
 The figures below come from the signed bank (run bank_eco_2, whose grid and
 tree are those of run bank_route_6) and the signed top (run top_route_13,
-fifth ECO round, ``make ir-combined``), at the virus power for each level
+sixth ECO round, ``make ir-combined``), at the virus power for each level
 and at 1.25 times it combined. The maps of both rails are
 ``doc/images/dnlc_top_ir_vdd.png`` and ``dnlc_top_ir_vss.png``, and the
 worst instance of each class is listed in the run's record.

@@ -46,6 +46,7 @@ top_route_13 R2   dnlc_top   eco2    -15.3       -380.8     9.6     0         0 
 top_route_13 R3   dnlc_top   eco3    -4.6        -5.0       0.2     0         0      94,917 die        1a0a01b
 top_route_13 R4   dnlc_top   eco4    -2.9        -2.9       6.7     0         0      94,917 die        851e107
 top_route_13 R5   dnlc_top   eco5    9.4         0          5.4     0         0      94,917 die        5d2c856
+top_route_13 R6   dnlc_top   eco6    10.9        0          3.9     0         0      94,917 die        fb4b19f
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
 For top_route_2 the WNS and hold are the flow's estimates after the repair
@@ -98,3 +99,9 @@ sign-off (R2 SIGNOFF OPEN: slack, clocks; R3 and R4 SIGNOFF FAIL: slack,
 clocks, with their pending rows removed; R5 SIGNOFF PASS): the WNS and TNS
 are setup at SS, the hold at FF. R5's first start, which routed to -37.2 ps
 in the flow's final report, is in its record (section 8.1).
+top_route_13 R6 is the sixth round, a swap of 140 clock buffers to their
+SLVT twins on R5's routed top with no cell moved and no wire changed,
+judged by a full sign-off (SIGNOFF PASS) with the same figures; with it
+the clock spread across the hierarchy meets its limit (record top_route_13,
+section 11). release_1 is the clean-checkout ``make signoff`` for release
+1.0, in parts across working sessions; its record lists every start.

@@ -91,11 +91,11 @@ dnlc_top,core_area_um2,93553.5
 dnlc_top,die_area_um2,94917.2
 dnlc_top,excepted_endpoints,1052
 dnlc_top,exceptions,12
-dnlc_top,hold_slack_ns,0.005444
+dnlc_top,hold_slack_ns,0.003894
 dnlc_top,max_delays_ns,0.938
 dnlc_top,period_ns,0.938
-dnlc_top,power_mw,273.864
-dnlc_top,setup_slack_ns,0.009408
+dnlc_top,power_mw,273.87
+dnlc_top,setup_slack_ns,0.010892
 dnlc_top,synth_cells,43608
 dnlc_top,timed_endpoints,54712
 dnlc_top,wire_length_um,827096

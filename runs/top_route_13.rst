@@ -536,18 +536,187 @@ variant eco5, the bank's from variant eco):
    dnlc_top   spef     SS,TT,FF        dnlc_top/dnlc_top.spef           115,723,666
    dnlc_top   sdc      func, shift     dnlc_top/dnlc_top_{func,shift,common}.sdc
 
-10 Open after this run
-======================
+10 Open after the fifth round
+=============================
 
 - ``clk`` across the hierarchy, 107.6 ps at SS against 100 ps, after four
   attempts (the tree stage's lift of late gates, record top_route_12
   section 1.3; the early side delayed on the routed top, section 1.1; late
-  gates lifted, section 4; the fill queue's input gate, section 8). It
-  stays in ``signoff/pending`` with this figure. A tree that balances the
-  top's gated groups leaf by leaf against the miss table's entry groups is
-  the fix, in a run from the tree stage on.
+  gates lifted, section 4; the fill queue's input gate, section 8). The
+  sixth round (section 11) takes it on.
 - Clock slew at TT is 59.802 ps against 60 ps, and flat setup +0.3 ps:
   both met, with little to spare.
 - A clean-checkout ``make signoff`` at commit 5d2c856 (the bank, then the
   top with five ECO rounds and a full sign-off after each) takes longer
   than one working session, so it runs in two parts.
+
+11 Sixth round
+==============
+
+``make -f flow/flow.mk eco6-top`` (variant eco6, ``flow/dnlc_top/eco6.tcl``,
+commit fb4b19f) on the fifth round's routed result.
+
+11.1 Why the late side, and why by threshold voltage
+----------------------------------------------------
+
+A session on the fifth round's result (its flow SPEF at both corners, the
+constraints read again after it) walked ``clk``'s tree from the port and
+listed each node's registers with their late arrivals at SS; a flat session
+(``scripts/flat_timing.tcl`` with a dump of every register's arrival) gave
+the banks' registers. Both ends of the 107.6 ps lie in the top: the
+earliest register at 633.3 ps (the miss table's queue 1), the latest at
+740.9 ps (its entry 30), and every bank register from 659.2 to 722.2 ps.
+The 132 top registers after 732 ps belong to eight miss-table entries
+(16, 17, 21, 24, 26, 28, 29, 30), each of 90 registers behind its clock
+gate and three levels of LVT buffers, under four leaves of one delay
+buffer, ``delaybuf_11_clk`` (``BUFx8``, 20 loads, 45.6 fF, 83.5 ps of slew
+at SS).
+
+Trial sessions on the same result, none routed or kept, changed cells and
+read the top's registers again with the routed parasitics:
+
+.. code-block:: text
+
+   change                                          top registers (ps)       setup SS   hold SS/FF
+   none                                            633.3 to 740.9 (107.6)   +10.30     +10.02/+4.66
+   delaybuf_11_clk BUFx8 -> BUFx10                 633.3 to 730.2 (96.9)    +10.30     +19.65/+4.66
+   delaybuf_11_clk BUFx8 -> BUFx12f                633.3 to 719.4 (86.1)     +1.88     +19.65/+4.66
+   delaybuf_11_clk BUFx8 -> BUFx16f                633.3 to 716.8 (83.5)     +0.77     +19.65/+4.66
+   four leaves -> BUFx16f, entry roots -> BUFx12f  633.3 to 733.9 (100.6)   +10.30     +6.04/+4.66
+   the eight entries' buffers -> SLVT (124 cells)  633.3 to 729.7 (96.4)    +10.30     +10.02/+4.66
+
+``delaybuf_11_clk`` also drives the capture buffers of the invalidation
+input's copies 0, 2, 3 and 4: sized up, it brings them forward, and the
+inputs lose setup (``u_inv_in/g_copy[2].part[4]`` became the worst at +0.77
+ps with ``BUFx16f``); flat timing reads those inputs about 10 ps below this
+session (+0.3 against +10.3 ps on the fifth round), so even ``BUFx10``
+would leave them short there. Sizing changes a cell's width, so it moves
+neighbours and needs wires routed again, which earlier rounds found to
+change what they had measured (sections 4 and 8). The SLVT twin of an
+ASAP7 buffer has the same outline and pins (the cells' LEF differ only in
+their threshold-voltage layers, LVTN/LVTP against SLVTN/SLVTP), so a swap
+moves nothing and keeps every wire: the session's parasitics stay those of
+the routed result, and the change is a mask change of the implant layers
+alone.
+
+11.2 The round
+--------------
+
+The round reads the fifth round's database and flow SPEF at both corners
+(constraints read again after the parasitics, as from the third round
+on). From the latest top register it swaps every LVT or RVT buffer and
+inverter below that register's clock gate (for an ungated register, below
+its leaf buffer) to the SLVT twin; where that changes nothing or fails a
+guard, the next node up the tree is tried. A swap is undone if it widens
+the spread, takes the worst setup below the lesser of its value before and
+10 ps, takes the worst setup of the registers below the swap below the
+lesser of its value before and 25 ps (the 10 ps margin and the 15 ps by
+which flat timing reads inputs worse), or takes the worst hold at either
+corner below the lesser of its value before and 5 ps. It stops at a spread
+of 95 ps on the top's registers. Clock gates and registers keep their
+cells. The run (9 minutes with the flow's final report and GDS):
+
+.. code-block:: text
+
+   before    top registers 633.3 to 740.9 ps (107.6 ps); setup +10.30 ps,
+             hold +10.02 ps (SS), +4.66 ps (FF)
+   pass 1    g_entry[30]'s gate, 14 cells: 735.9 ps (102.6)
+   pass 2    g_entry[28], 17 cells: 735.8 ps (102.5)
+   pass 3    g_entry[26], 14 cells: 733.8 ps (100.5)
+   pass 4    g_entry[17], 16 cells: 733.7 ps (100.4)
+   pass 5    g_entry[21], 15 cells: 733.4 ps (100.1)
+   pass 6    g_entry[16], 16 cells: 732.7 ps (99.4)
+   pass 7    g_entry[24], 16 cells: 731.8 ps (98.5)
+   pass 8    g_entry[29], 16 cells: 729.7 ps (96.4)
+   pass 9    g_entry[9], 16 cells: 728.0 ps (94.7)
+   after     140 clock cells below 9 gates swapped; setup +10.30 ps, hold
+             +10.02 ps (SS), +4.66 ps (FF), as before; no swap undone;
+             the worst setup of the swapped registers 105.2 ps or more
+             (from 121.6 ps)
+
+No cell moved and no net changed, so the round has no route: it writes the
+database with the fifth round's wires and fill, and the flow's final report
+and GDS follow.
+
+A first start of the same round (its log outside the repository) read the
+constraints before the parasitics only, as the first two rounds did: it
+read setup -2.45 ps and hold +18.51/+8.62 ps in its own session, made the
+same nine swaps, and was run again with the constraints' second reading
+and the guard on the swapped registers' setup.
+
+11.3 Sign-off and checks across the hierarchy
+---------------------------------------------
+
+``signoff run signoff/dnlc_top.toml -D variant=eco6 -D bank_variant=eco -j 3
+--record`` (configuration of commit fb4b19f; 91 minutes at 3 cores beside
+other runs, see below):
+
+.. code-block:: text
+
+   SIGNOFF PASS dnlc_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+     faults, record
+   slack: setup func SS +10.9 ps (inv_data[258] to u_inv_in/g_copy[1].part[49]),
+     TT +150.4, FF +213.5; output setup SS +29.2 ps (miss_data[92]);
+     shift SS +735.8 ps; hold FF +3.9 ps (fill_data[74] to
+     u_fill_queue/input_word[74]), SS +8.4 ps, TT +13.0 ps
+   clocks: port skew clk 41.5 ps at SS (limit 46.9 ps;
+     u_miss_table/g_queue[1].word[193] at 593.7 ps, mean 635.2 ps), 33.6 ps
+     at TT, 29.5 ps at FF; clock slew 59.802 ps at TT (limit 60 ps;
+     u_miss_table/g_entry[22].key[62], not below a swapped gate)
+   ir 1.26% VDD, 1.19% VSS (limit 1.3%)
+   figures: 8,850.4 um2 of cells, 827,096 um of wire, power 273.87 mW,
+     54,712 timed endpoints
+
+Against the fifth round: the miss-table registers count in the mean clock
+arrival from which the port budgets are taken, so the mean came 1.3 ps
+earlier, every input gained that much setup and lost that much hold
+(setup +9.4 to +10.9 ps, hold at FF +5.4 to +3.9 ps), and the port skew
+fell from 42.8 to 41.5 ps. Power rose by 0.01 mW.
+
+The project's own checks on the same result (``make flat-timing clock-skew
+ir-combined ir-maps own-checks-top scan-sim-top``, ``TOP_VARIANT`` eco6):
+
+==============================  ================================================  ==================
+check                           figure                                            limit
+==============================  ================================================  ==================
+``make flat-timing``            setup +0.4 ps at SS (inv_data[258] into           no violation
+                                u_inv_in/g_copy[1].part[49]), +173.2 ps at FF;
+                                hold +10.4 ps at SS, +9.3 ps at FF; shift met
+                                (setup +735.8 ps at SS)
+``make clock-skew``             partition 70.2 ps at SS, 66.5 ps at FF;           80 ps; 100 ps
+                                hierarchy clk 94.7 ps at SS (the top's
+                                registers from 633.3 ps, u_miss_table/g_queue[1],
+                                to 728.0 ps, u_miss_table/g_entry[15]), 86.5 ps
+                                at FF, the same in shift; ring_clk 72.7 ps at
+                                SS, 70.6 ps at FF
+``make ir-combined``            rails: VDD 2.38%, VSS 2.35%; clock cells: VDD     3%; 2%
+                                1.95%, VSS 1.84% (the bank's
+                                clkbuf_leaf_12_clk_regs in u_bank2, u_bank3)
+``make own-checks-top``         SLVT 6.6% of the top's 56,025 cells (3,692),      25%; 10 um
+                                12.4% of the chip's 208,553; channel 9.46 um
+``make scan-sim-top``           128 chains, no failure                            every chain
+==============================  ================================================  ==================
+
+Every check across the hierarchy now meets its limit. The banks'
+registers lie inside the top's window at SS (659.2 to 722.2 ps); at FF the
+hierarchy's late end is a bank register (447.2 ps) and its early end a top
+register (317.4 ps).
+
+The sign-off ran beside the clean-checkout ``make signoff`` (record
+release_1): its routing check (an OpenROAD session of 13.6 GB) and that
+run's detailed route of the first ECO round (31.6 GB) together passed the
+machine's 47 GB, and the kernel's out-of-memory killer stopped the route.
+That run was then stopped; the sign-off's own process was held for about
+a minute meanwhile and went on, and its result above is that of its own
+inputs, which nothing else wrote. A top sign-off and a top detailed route
+are not run side by side again.
+
+12 Open after this run
+======================
+
+- Clock slew at TT is 59.802 ps against 60 ps (a leaf of the miss table's
+  entry 22), flat setup +0.4 ps on the invalidation input, and sign-off's
+  hold at FF +3.9 ps on the fill input: all met, with little to spare.
+- The clean-checkout ``make signoff`` for the release (record release_1)
+  runs the bank, the top and its six ECO rounds with a full sign-off after
+  each of the first four: longer than one working session.

@@ -1,0 +1,74 @@
+=====================================================================
+release_1: the clean-checkout ``make signoff`` for release 1.0
+=====================================================================
+
+The release's figures are to come from one ``make signoff`` in a clean
+clone of the repository, with an empty build folder and an empty home
+directory: the bank, the top from synthesis through its routed ECO rounds
+with a full sign-off after each round whose report the next one reads,
+then the views, the four-state check, both scan simulations, flat timing,
+clock skew, the combined IR drop, its maps and the own checks of both
+levels. The command, run from the clone's root with nothing but PATH,
+FLOW_HOME, PDK_ROOT and PYTHON_EXE in the environment:
+
+.. code-block:: text
+
+   make signoff NUM_CORES=12 SIGNOFF_JOBS=12
+
+The run takes longer than one working session, and a session's end stops
+every run, so it runs in parts; ``make`` keeps each finished stage by the
+content hash of its inputs (``build/<level>/stamps``) and starts the
+stopped one again. This record lists every start, failed ones too. The run
+has not finished at the time of writing: the README's table still comes
+from the working build until it does.
+
+1 Starts
+========
+
+======  ======================  ==========  ==================================================
+start   began (2026-12-27)      commit      end
+======  ======================  ==========  ==================================================
+1       17:43                   5d2c856     every step failed: the disk was full (old build
+                                            caches of the machine); bank placement was the
+                                            first stage to stop
+2       17:50                   5d2c856     the bank built and signed; stopped with the working
+                                            session, in the top's route stage
+3       20:50                   5d2c856     the top's route and finishing stages done; the first
+                                            ECO round's detailed route killed at 22:31 by the
+                                            kernel's out-of-memory killer; stopped
+4       23:21                   fb4b19f     running at the time of writing
+======  ======================  ==========  ==================================================
+
+Start 2 rebuilt the bank bit for bit as the working build had it: the
+synthesis netlist, the floorplan, placement, tree and route databases, the
+final netlist, DEF, LEF and all three Liberty views have the same
+checksums. Its step ``signoff-bank`` gave SIGNOFF PASS at ``dnlc_bank`` (29
+passed; the check ``record`` 52 of 52), and built the top's floorplan,
+placement and tree databases, which equal the working build's too.
+
+In start 3 a sign-off of the working build's top ran beside the run; its
+routing check (13.6 GB) and the run's detailed route (31.6 GB) passed the
+machine's 47 GB together, and the route was killed. The step
+``signoff-top`` then failed and the loop went on to ``views``, which began
+the same round again; that start was stopped there and counts for nothing.
+
+Before start 4 the clone's checkout was advanced from 5d2c856 to fb4b19f,
+which adds the sixth top ECO round (``flow/dnlc_top/eco6.tcl``, its stage
+in ``flow/flow.mk``, ``TOP_VARIANT`` eco6, the sign-off variable
+``variant`` eco6) and removes the pending row that the round closes. No
+input of a stage already built changed: every stamp of the bank and of
+the top up to its finishing stage kept its hash, so ``make`` kept those
+stages and began at the first ECO round. Its step ``signoff-bank`` again
+gave SIGNOFF PASS (29 passed).
+
+2 Still to run
+==============
+
+From the first ECO round of the top on: rounds 1 to 5, each followed by
+its sign-off (rounds 1 to 4) or by the next round; round 6; the final
+sign-off of the top (variant eco6); then ``views``, ``xcheck``,
+``scan-sim-bank``, ``scan-sim-top``, ``flat-timing``, ``clock-skew``,
+``ir-combined``, ``ir-maps``, ``own-checks-bank`` and ``own-checks-top``.
+After it, ``signoff run --release`` at both levels in the same clone,
+each with a folder of its own. The working build's figures (records
+bank_eco_2 and top_route_13) are what this run is expected to repeat.

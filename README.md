@@ -10,7 +10,7 @@ hardened bank partition `dnlc_bank` (six SRAMs each) and two SRAMs of its own.
 ![Routed top](doc/images/dnlc_top_route.png)
 
 The picture shows the routed `dnlc_top` of run top_route_13 after its
-fifth ECO round (variant eco5, the top judged in the Status section): the
+sixth ECO round (variant eco6, the top judged in the Status section): the
 four bank partitions two by two, drawn as their abstracts, each with its
 pin edge to the 72 um spine, the top's wiring in the spine, with the miss
 name store and the fill queue at its south end, and the channel between
@@ -25,54 +25,58 @@ ImageMagick's `convert`.
 
 ## Status
 
-The design is not signed off. The bank partition is: run bank_eco_2 (the
-routed bank of run bank_route_6, commit 8e2beb0, with its clock cells on M5
-pairs, after the ECO stage of commit 1cf01ca sized up one slew driver and
-added 22 hold buffers, `runs/bank_eco_2.rst`) gives SIGNOFF PASS at
-`dnlc_bank` with 28 checks passed, setup +31.4 ps at SS, hold +1.8 ps at FF
-and its worst clock cell at 0.32% of the supply. Its timing views were
-written again at commit c1c600f (outputs unloaded, so that the load is not
-counted twice); its layout and sign-off are unchanged.
+Both levels give SIGNOFF PASS, and every check across the hierarchy meets
+its limit; release 1.0 waits for the clean-checkout `make signoff` (below),
+which is running in parts across working sessions.
+
+The bank partition: run bank_eco_2 (the routed bank of run bank_route_6,
+commit 8e2beb0, with its clock cells on M5 pairs, after the ECO stage of
+commit 1cf01ca sized up one slew driver and added 22 hold buffers,
+`runs/bank_eco_2.rst`) gives SIGNOFF PASS at `dnlc_bank` with 28 checks
+passed, setup +31.4 ps at SS, hold +1.8 ps at FF and its worst clock cell
+at 0.32% of the supply. Its timing views were written again at commit
+c1c600f (outputs unloaded, so that the load is not counted twice); its
+layout and sign-off are unchanged.
 
 The top gives SIGNOFF PASS at `dnlc_top` with 29 checks passed: setup
-+9.4 ps at SS, hold +5.4 ps at FF, port skew 42.8 ps against 46.9 ps, clock
-slew 59.8 ps against 60 ps, IR 1.26% against the top's 1.3%, with DRC,
-LVS, routing, equivalence, gate-level simulation, crossings and power
++10.9 ps at SS, hold +3.9 ps at FF, port skew 41.5 ps against 46.9 ps,
+clock slew 59.8 ps against 60 ps, IR 1.26% against the top's 1.3%, with
+DRC, LVS, routing, equivalence, gate-level simulation, crossings and power
 passed. Its layout is run top_route_13 (`runs/top_route_13.rst`): the
 routed top of run top_route_12 (built from synthesis at commit c1c600f with
 those views and the tree stage of commit 67f526e, first ECO round of commit
-a9c3481) with four more ECO rounds on its routed database, each on the
-previous round's extracted parasitics and sign-off report, each routing
-only its own changed nets (`make -f flow/flow.mk eco2-top` to `eco5-top`;
-variants eco2 to eco5). The fifth round (commit 5d2c856) delayed the fill
-queue's input gate as a whole for the port skew, took five hold buffers
-off input paths that missed setup, and kept a 50 ps setup margin in its
-hold repair, whose new nets the round's own timing sees without their
-wires. The sign-off is `signoff run signoff/dnlc_top.toml --record`
-(variant eco5) with the configuration of commit 5d2c856. With `--release`,
-on the same build, both levels give SIGNOFF PASS (the bank 29 checks, the
-top 30, the recorded figures of `runs/signoff.csv` among them); the
-release's own runs come from the clean-checkout `make signoff` below.
+a9c3481) with five more ECO rounds on its routed database. Rounds 2 to 5
+repair on the previous round's extracted parasitics and sign-off report
+and route only their own changed nets (`make -f flow/flow.mk eco2-top` to
+`eco5-top`); round 6 (`eco6-top`, commit fb4b19f) swaps the clock buffers
+of the nine latest miss-table entries to their SLVT twins, which have the
+same outline and pins, so that no cell moves and no wire changes, and
+brings `clk`'s spread across the hierarchy from 107.6 to 94.7 ps. The
+sign-off is `signoff run signoff/dnlc_top.toml --record` (variant eco6)
+with the configuration of commit fb4b19f.
 
-Of the project's own checks on the same layout, one misses, so the design
-as a whole is not signed off. Flat timing across the hierarchy meets setup and hold in both
-modes at SS and FF (setup +0.3 ps at SS, hold +10.9 ps at SS and +9.3 ps
-at FF), and the combined static drop is met at 1.25 times the virus power
-(`make ir-combined`: 2.38% on VDD and 2.35% on VSS against 3%, 1.95% and
-1.84% at the worst clock cell against 2%), with its maps in
-`doc/images/dnlc_top_ir_vdd.png` and `_vss.png` and the worst instances in
-`runs/top_route_13.rst` (sections 6 and 9). Clock skew across the hierarchy
-is met at FF and for `ring_clk`, and missed for `clk` at SS, 107.6 ps
-against 100 ps, after four attempts; it stands in `signoff/pending`. The
-clean-checkout `make signoff` of commit 5d2c856, from which the table
-below is to come, has been started and has not finished: with five top ECO
-rounds and a full sign-off after each it takes longer than one working
-session.
+The project's own checks on the same layout all pass. Flat timing across
+the hierarchy meets setup and hold in both modes at SS and FF (setup
++0.4 ps at SS, hold +10.4 ps at SS and +9.3 ps at FF); clock skew is
+70.2 ps within each partition and 94.7 ps across the hierarchy at SS
+(86.5 ps at FF; `ring_clk` 72.7 ps); the combined static drop is met at
+1.25 times the virus power (`make ir-combined`: 2.38% on VDD and 2.35% on
+VSS against 3%, 1.95% and 1.84% at the worst clock cell against 2%), with
+its maps in `doc/images/dnlc_top_ir_vdd.png` and `_vss.png` and the worst
+instances in `runs/top_route_13.rst` (sections 6, 9 and 11).
+`signoff/pending` is gone: no item is open.
+
+The clean-checkout `make signoff` from which the table below is to come
+(record release_1) began at commit 5d2c856 and goes on at commit fb4b19f:
+it has rebuilt and signed the bank bit for bit as the working build has it,
+built the top to its finishing stage, and runs the top's six ECO rounds.
+A start was lost when a sign-off of the working build beside it pushed the
+machine out of memory and its route was killed (record release_1).
 
 The figures below come from run bank_eco_2 (bank, commit 1cf01ca) and run
 top_route_13 (top layout of commits c1c600f and a9c3481 with the rounds of
-commits a525376, 1a0a01b, 851e107 and 5d2c856, judged with the
-configuration of commit 5d2c856), unless a row names another run. They were
+commits a525376, 1a0a01b, 851e107, 5d2c856 and fb4b19f, judged with the
+configuration of commit fb4b19f), unless a row names another run. They were
 made in the build folder of the working checkout, not yet by one
 clean-checkout `make signoff`.
 
@@ -92,14 +96,14 @@ clean-checkout `make signoff`.
 | bank power on the virus window at TT | .. | 53.78 mW | bank_eco_2 |
 | top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | top_route_13 |
 | top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | top_route_13 (`make own-checks-top`) |
-| top setup and hold (`signoff`, bank views) | no violation | setup +9.4 ps (SS), +149.0 ps (TT), +214.3 ps (FF), +735.8 ps in `shift`; hold +5.4 ps (FF), +9.3 ps (SS) | top_route_13 |
-| flat timing across the hierarchy | no violation | setup +0.3 ps (SS), +173.5 ps (FF), met in `shift`; hold +10.9 ps (SS), +9.3 ps (FF) | top_route_13 (`make flat-timing`) |
-| clock skew within a partition and across the hierarchy | 80 ps; 100 ps | partition 70.2 ps (SS); hierarchy clk 107.6 ps (SS, missed), 86.5 ps (FF), ring_clk 72.7 ps (SS), 70.6 ps (FF) | top_route_13 (`make clock-skew`) |
-| top clock slew (TT) and port skew | 60 ps; 46.9 ps | 59.8 ps; port skew 42.8 ps (SS) | top_route_13 |
+| top setup and hold (`signoff`, bank views) | no violation | setup +10.9 ps (SS), +150.4 ps (TT), +213.5 ps (FF), +735.8 ps in `shift`; hold +3.9 ps (FF), +8.4 ps (SS) | top_route_13 |
+| flat timing across the hierarchy | no violation | setup +0.4 ps (SS), +173.2 ps (FF), met in `shift`; hold +10.4 ps (SS), +9.3 ps (FF) | top_route_13 (`make flat-timing`) |
+| clock skew within a partition and across the hierarchy | 80 ps; 100 ps | partition 70.2 ps (SS); hierarchy clk 94.7 ps (SS), 86.5 ps (FF), ring_clk 72.7 ps (SS), 70.6 ps (FF) | top_route_13 (`make clock-skew`) |
+| top clock slew (TT) and port skew | 60 ps; 46.9 ps | 59.8 ps; port skew 41.5 ps (SS) | top_route_13 |
 | top static IR at the virus power | 1.3% (its share) | 1.26% VDD, 1.19% VSS (at the banks' pins) | top_route_13 |
 | combined IR at 1.25 times the virus power | 3% a rail, 2% at clock cells | rails 2.38% VDD, 2.35% VSS; clock cells 1.95% VDD, 1.84% VSS (the bank's `clkbuf_leaf_12_clk_regs`) | top_route_13 (`make ir-combined`, maps by `make ir-maps`) |
 | top routing, DRC, LVS | clean | no marker, DRC and LVS passed | top_route_13 |
-| SLVT share of instances | at most 25% | bank 14.6% of 38,132; top's own 6.3% of 56,025; chip 12.3% of 208,553 | bank_eco_2 (`make own-checks-bank`), top_route_13 (`own-checks-top`) |
+| SLVT share of instances | at most 25% | bank 14.6% of 38,132; top's own 6.6% of 56,025; chip 12.4% of 208,553 | bank_eco_2 (`make own-checks-bank`), top_route_13 (`own-checks-top`) |
 | scan chains | at most 400 flops, one clock each | bank 24 of at most 353; top 32 of its own, the longest chain 369 | bank_eco_2; top_route_13 |
 | scan shift through every chain at 100 MHz | every chain | bank 24 chains, 8,405 flops, passed; top 128 chains, 45,292 flops, passed | bank_eco_2 (`make scan-sim-bank`); top_route_13 (`make scan-sim-top`) |
 | control outputs known after reset (four-state) | none unknown | 7 outputs (134 bits) known at 746 edges | `make xcheck`, 825b2bf |
@@ -127,18 +131,14 @@ clean-checkout `make signoff`.
   are written without the derate too (`write_timing_model` sets the derates
   aside), so sign-off through them leaves out the bank's own 5% on paths
   into the banks; only flat timing counts it.
-- Clock skew across the hierarchy (100 ps): `clk` 107.6 ps at SS on
-  top_route_13's fifth round, the top's registers from 633.3 ps (the miss
-  table's queue entries) to 740.9 ps (its entry 30), after four attempts:
-  lifting every late gate at the tree stage made the spread worse (record
-  top_route_12, section 1.3); on the routed top, delaying the early side
-  cost 1,486 hold buffers and sent 148 port nets on detours, lifting 15
-  late gates onto shared upper nets held only in the round's own session,
-  and delaying the fill queue's input gate took it from 115.8 to 107.6 ps
-  (record top_route_13, sections 1.1, 4 and 8). The rest is for the tree
-  stage to bound, leaf by leaf, in a run from the tree on.
-- Clock slew at TT (59.8 ps against 60 ps) and flat setup at SS (+0.3 ps)
-  are met with little to spare.
+- Clock skew across the hierarchy is met at 94.7 ps against 100 ps by the
+  sixth round's threshold-voltage swap on the late side; the early side
+  (the miss table's queue entries, 633.3 ps) is where the tree stage left
+  it. The tree stage itself still balances the top's gated groups only
+  gate by gate (record top_route_13, sections 10 and 11): a run from the
+  tree on would have to repeat the swap or balance leaf by leaf.
+- Clock slew at TT (59.8 ps against 60 ps), flat setup at SS (+0.4 ps) and
+  sign-off's hold at FF (+3.9 ps) are met with little to spare.
 - The ECO rounds' own timing sees a new cell's nets without wires until
   the route, so a hold buffer on a shared input net read about 40 ps
   faster than routed (the fifth round's first start, record top_route_13,
@@ -146,9 +146,11 @@ clean-checkout `make signoff`.
   margin for that reason. Its removal of hold buffers judges each one with
   the others in place, so two in series can both go; its hold repair then
   mended that (section 8.2).
-- A clean-checkout `make signoff` runs the bank, the top, five top ECO
-  rounds and a full sign-off after each, which takes longer than one
-  working session: it has to be resumed in the same build folder to finish.
+- A clean-checkout `make signoff` runs the bank, the top, six top ECO
+  rounds and a full sign-off after each of the first four, which takes
+  longer than one working session: it has to be resumed in the same build
+  folder to finish (record release_1). A top sign-off and a top detailed
+  route together need more than the machine's 47 GB.
 - Hold buffers of run top_route_10 by class (its record, section 4): 3,194
   in all, 1,243 from input ports, 1,067 at the spine SRAMs' write inputs,
   626 between top registers and 258 on scan links. The input-port class,
@@ -158,7 +160,7 @@ clean-checkout `make signoff`.
   bank's leaf buffer, 0.32% of the bank's own drop against its clock share
   of 0.3%, plus the top's 1.24% at the bank's pins).
 - The IR maps and worst-instance table are drawn from run top_route_13's
-  fifth round, whose top gives SIGNOFF PASS; the hand-off views of it and
+  sixth round, whose top gives SIGNOFF PASS; the hand-off views of it and
   release 1.0 wait for the clean-checkout `make signoff`.
 - The interface specification gives the invalidation no response (section
   4.3), where the plan answers it with status invalidated; its tag field is
@@ -184,7 +186,7 @@ clean-checkout `make signoff`.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | the ORFS flow: a Tcl library (macros, pins, scan, clock, the top's clock steps after the tree, views, ECO) and, per level, setup, floorplan, pins, grid, scan, clock and (bank) ECO files |
 | `scripts/` | the project's own checks (setup, floorplan, outline, SLVT, channels, scan shift, four-state reset, flat timing, skew, combined IR, register table), the hand-off views and their manifest (`make views`), the bump feed points, the layout picture and the congestion map, and probes of the flow (wire estimate against extraction, hold buffers by class, clock gates with their enable slack, pin tables) |
-| `signoff/` | `signoff` configurations, the locked limits, the top's bump feed points (generated by `scripts/bump_sources.py`) and the pending list |
+| `signoff/` | `signoff` configurations, the locked limits, the top's bump feed points (generated by `scripts/bump_sources.py`) and, while an item is open, the pending list (`signoff/pending`) |
 | `designs/` | the design descriptions that `signoff` reads |
 | `tests/cases/` | hand-written planted faults for the project's own checks (small DEF, netlist, SPEF and CSV cases, none taken from the design) |
 | `doc/` | specification, interface specification, integration notes, register map, design review |
@@ -218,14 +220,15 @@ NUM_CORES=12 SIGNOFF_JOBS=12`.
 Other targets: `make bench`, `make mutants`, `make model` (Murphi, outside
 CI), and the stage targets of `flow/flow.mk` (`synth-bank` to `finish-bank`,
 `eco-bank`, `abstract-bank`, `synth-top` to `finish-top`, `eco-top`,
-`eco2-top` to `eco5-top`). Both levels' ECO stages write the
-variant `eco`; the top's rounds after it write `eco2` to `eco5`, each first
-signing the round before into `build/signoff/dnlc_top_<variant>` to read
-its clock items (and, from the third, reading the constraints again after
-the parasitics). The top reads the views of the bank's variant `eco`
+`eco2-top` to `eco6-top`). Both levels' ECO stages write the
+variant `eco`; the top's rounds after it write `eco2` to `eco6`, rounds 2
+to 5 each first signing the round before into
+`build/signoff/dnlc_top_<variant>` to read its clock items (and, from the
+third, reading the constraints again after the parasitics); round 6 reads
+no report and changes only threshold voltages. The top reads the views of the bank's variant `eco`
 (`BANK_ABSTRACT_VARIANT`), which is the bank that is signed. The top is
-judged from its last round (`TOP_VARIANT=eco5`, the sign-off variable
-`variant`); `TOP_VARIANT=eco` to `eco4` judges an earlier round, and
+judged from its last round (`TOP_VARIANT=eco6`, the sign-off variable
+`variant`); `TOP_VARIANT=eco` to `eco5` judges an earlier round, and
 `TOP_VARIANT=base` the routed top without any.
 
 ## Tools
