@@ -36,7 +36,13 @@ start   began (2026-12-27)      commit      end
 3       20:50                   5d2c856     the top's route and finishing stages done; the first
                                             ECO round's detailed route killed at 22:31 by the
                                             kernel's out-of-memory killer; stopped
-4       23:21                   fb4b19f     running at the time of writing
+4       23:21                   fb4b19f     the first ECO round done (no marker; its final
+                                            netlist and database equal the working build's);
+                                            ended with the machine, which was shut down
+                                            during the first round's sign-off
+5       00:59 (2026-12-28)      929c4c7     on a new machine with an empty build cache: every
+                                            stage again from synthesis; running at the time of
+                                            writing
 ======  ======================  ==========  ==================================================
 
 Start 2 rebuilt the bank bit for bit as the working build had it: the
@@ -60,6 +66,14 @@ input of a stage already built changed: every stamp of the bank and of
 the top up to its finishing stage kept its hash, so ``make`` kept those
 stages and began at the first ECO round. Its step ``signoff-bank`` again
 gave SIGNOFF PASS (29 passed).
+
+Start 4 ended when the machine was shut down, after 00:35, during the
+first ECO round's sign-off; its build folder went with the machine. Start
+5 runs in a new clone at 929c4c7 on its replacement, whose build cache is
+empty, so that every stage from the bank's synthesis on runs again in it.
+Between fb4b19f and 929c4c7 only records changed (runs/, README, the
+specification, the integration notes and the generated IR and layout
+pictures): no input of a stage.
 
 2 Still to run
 ==============
