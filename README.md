@@ -67,11 +67,14 @@ instances in `runs/top_route_13.rst` (sections 6, 9 and 11).
 `signoff/pending` is gone: no item is open.
 
 The clean-checkout `make signoff` from which the table below is to come
-(record release_1) began at commit 5d2c856 and goes on at commit fb4b19f:
-it has rebuilt and signed the bank bit for bit as the working build has it,
-built the top to its finishing stage, and runs the top's six ECO rounds.
-A start was lost when a sign-off of the working build beside it pushed the
-machine out of memory and its route was killed (record release_1).
+(record release_1) began at commit 5d2c856 and went on at commit fb4b19f:
+it rebuilt and signed the bank bit for bit as the working build had it,
+built the top to its finishing stage and ran its first ECO round, whose
+netlist and database equalled the working build's. A start was lost when
+a sign-off of the working build beside it pushed the machine out of memory
+and its route was killed. The machine was then replaced, and its build
+folder, the working build's too, went with it: the run began again from
+synthesis at commit 929c4c7 (start 5 of record release_1).
 
 The figures below come from run bank_eco_2 (bank, commit 1cf01ca) and run
 top_route_13 (top layout of commits c1c600f and a9c3481 with the rounds of
