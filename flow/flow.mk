@@ -256,10 +256,15 @@ $(eval $(call stage,top,eco,ECO,$(top_STAMPS)/finish.done,\
 # (flow/dnlc_top/eco2_route.tcl): after DRT-1231 a session ends, and the
 # next starts again from the round's database with the nets of the pins
 # without access dropped, up to top_ECO2_ROUTES sessions.
+# The rounds read only the failing items of the check clocks from these
+# reports (eco2_failing_items), so the sign-off between two rounds judges
+# that check alone; the verdict of the top comes from the full run of the
+# last round (signoff-top).
+top_ECO_SIGNOFF_CHECKS = clocks
 top_ECO_SIGNOFF = $(BUILD)/signoff/dnlc_top_eco/report.json
 $(top_ECO_SIGNOFF): $(top_STAMPS)/eco.done
 	signoff run signoff/dnlc_top.toml -D variant=eco -D bank_variant=$(BANK_ABSTRACT_VARIANT) \
-	  --out $(dir $@) -j $(or $(SIGNOFF_JOBS),8) || test -s $@
+	  --only $(top_ECO_SIGNOFF_CHECKS) --out $(dir $@) -j $(or $(SIGNOFF_JOBS),8) || test -s $@
 
 top_ECO2 = FLOW_VARIANT=eco2 DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5
 top_ECO2_ROUTES  = 4
@@ -298,7 +303,7 @@ eco2-top: $(top_STAMPS)/eco2.done
 top_ECO2_SIGNOFF = $(BUILD)/signoff/dnlc_top_eco2/report.json
 $(top_ECO2_SIGNOFF): $(top_STAMPS)/eco2.done
 	signoff run signoff/dnlc_top.toml -D variant=eco2 -D bank_variant=$(BANK_ABSTRACT_VARIANT) \
-	  --out $(dir $@) -j $(or $(SIGNOFF_JOBS),8) || test -s $@
+	  --only $(top_ECO_SIGNOFF_CHECKS) --out $(dir $@) -j $(or $(SIGNOFF_JOBS),8) || test -s $@
 
 top_ECO3 = FLOW_VARIANT=eco3 DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=10 DNLC_ECO_SLEW_MARGIN=5 \
            DNLC_ECO_INPUT_SETUP_PS=15 DNLC_ECO_LIFT_SPREAD_PS=93 DNLC_ECO_SKEW_GATE_PS=20
@@ -331,7 +336,7 @@ eco3-top: $(top_STAMPS)/eco3.done
 top_ECO3_SIGNOFF = $(BUILD)/signoff/dnlc_top_eco3/report.json
 $(top_ECO3_SIGNOFF): $(top_STAMPS)/eco3.done
 	signoff run signoff/dnlc_top.toml -D variant=eco3 -D bank_variant=$(BANK_ABSTRACT_VARIANT) \
-	  --out $(dir $@) -j $(or $(SIGNOFF_JOBS),8) || test -s $@
+	  --only $(top_ECO_SIGNOFF_CHECKS) --out $(dir $@) -j $(or $(SIGNOFF_JOBS),8) || test -s $@
 
 top_ECO4 = $(subst DNLC_ECO_LIFT_SPREAD_PS=93,DNLC_ECO_LIFT_SPREAD_PS=,$(subst FLOW_VARIANT=eco3,FLOW_VARIANT=eco4,$(top_ECO3)))
 top_ECO4_RESULTS = $(top_WORK)/results/asap7/dnlc_top/eco4
@@ -361,7 +366,7 @@ eco4-top: $(top_STAMPS)/eco4.done
 top_ECO4_SIGNOFF = $(BUILD)/signoff/dnlc_top_eco4/report.json
 $(top_ECO4_SIGNOFF): $(top_STAMPS)/eco4.done
 	signoff run signoff/dnlc_top.toml -D variant=eco4 -D bank_variant=$(BANK_ABSTRACT_VARIANT) \
-	  --out $(dir $@) -j $(or $(SIGNOFF_JOBS),8) || test -s $@
+	  --only $(top_ECO_SIGNOFF_CHECKS) --out $(dir $@) -j $(or $(SIGNOFF_JOBS),8) || test -s $@
 
 top_ECO5 = FLOW_VARIANT=eco5 DNLC_ECO_SETUP_MARGIN=10 DNLC_ECO_HOLD_MARGIN=5 DNLC_ECO_SLEW_MARGIN=5 \
            DNLC_ECO_INPUT_SETUP_PS=15 DNLC_ECO_LIFT_SPREAD_PS= DNLC_ECO_SKEW_GATE_PS= \
