@@ -41,7 +41,11 @@ start   began (2026-12-27)      commit      end
                                             ended with the machine, which was shut down
                                             during the first round's sign-off
 5       00:59 (2026-12-28)      929c4c7     on a new machine with an empty build cache: every
-                                            stage again from synthesis; running at the time of
+                                            stage again from synthesis; ended with its
+                                            session after 02:09, in the bank's ECO route
+6       02:45 (2026-12-28)      2d6f116,    again with an empty build cache: every
+                                90fe405     stage again from synthesis; advanced to 90fe405 at
+                                            02:59, in the bank's route; running at the time of
                                             writing
 ======  ======================  ==========  ==================================================
 
@@ -75,11 +79,25 @@ Between fb4b19f and 929c4c7 only records changed (runs/, README, the
 specification, the integration notes and the generated IR and layout
 pictures): no input of a stage.
 
+Start 5 ended after 02:09, with the bank's ECO stage in its detailed
+route, when its session's environment was restarted; at 02:44 the
+machine's build cache was empty again and the clone was gone. Start 6
+runs in a new clone, again with an empty build cache, at 2d6f116 (only records changed since 929c4c7). At 02:59,
+with the bank in its route, the clone's checkout was advanced to 90fe405,
+which changes one thing: the sign-off between two of the top's ECO rounds
+judges only the check ``clocks``, the one part of its report that the next
+round reads (``--only clocks``); the top's verdict still comes from the
+full run after the last round. The bank's stages and its ``signoff-bank``
+step, whose make had read its rules already, are as in 2d6f116, and no
+top step had begun, so the top's step reads the rules of 90fe405.
+
 2 Still to run
 ==============
 
-From the first ECO round of the top on: rounds 1 to 5, each followed by
-its sign-off (rounds 1 to 4) or by the next round; round 6; the final
+Start 6 was at the bank's detailed route at the time of writing. After
+it: the bank's ECO stage, abstract and sign-off; the top from synthesis to
+its finishing stage; rounds 1 to 5, each followed by the sign-off of the
+check ``clocks`` (rounds 1 to 4) or by the next round; round 6; the final
 sign-off of the top (variant eco6); then ``views``, ``xcheck``,
 ``scan-sim-bank``, ``scan-sim-top``, ``flat-timing``, ``clock-skew``,
 ``ir-combined``, ``ir-maps``, ``own-checks-bank`` and ``own-checks-top``.

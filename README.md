@@ -74,7 +74,11 @@ netlist and database equalled the working build's. A start was lost when
 a sign-off of the working build beside it pushed the machine out of memory
 and its route was killed. The machine was then replaced, and its build
 folder, the working build's too, went with it: the run began again from
-synthesis at commit 929c4c7 (start 5 of record release_1).
+synthesis at commit 929c4c7 (start 5 of record release_1), and, when that
+build folder was lost as well, once more at commit 2d6f116, advanced
+before the top's step to commit 90fe405, whose sign-off between two of the
+top's ECO rounds judges only the check `clocks` that the next round reads
+(start 6).
 
 The figures below come from run bank_eco_2 (bank, commit 1cf01ca) and run
 top_route_13 (top layout of commits c1c600f and a9c3481 with the rounds of
@@ -150,8 +154,9 @@ clean-checkout `make signoff`.
   the others in place, so two in series can both go; its hold repair then
   mended that (section 8.2).
 - A clean-checkout `make signoff` runs the bank, the top, six top ECO
-  rounds and a full sign-off after each of the first four, which takes
-  longer than one working session: it has to be resumed in the same build
+  rounds with a sign-off of the check `clocks` after each of the first
+  four, and the full sign-off of both levels, which takes longer than one
+  working session: it has to be resumed in the same build
   folder to finish (record release_1). A top sign-off and a top detailed
   route together need more than the machine's 47 GB.
 - Hold buffers of run top_route_10 by class (its record, section 4): 3,194
