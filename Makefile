@@ -82,7 +82,16 @@ SIGNOFF_JOBS ?= 8
 signoff-bank: abstract-bank
 	$(SIGNOFF) run signoff/dnlc_bank.toml -D variant=$(BANK_ABSTRACT_VARIANT) -j $(SIGNOFF_JOBS)
 
-signoff-top: $(if $(filter $(TOP_ECO_VARIANTS),$(TOP_VARIANT)),$(TOP_VARIANT),finish)-top signoff-bank
+# The top's check levels reads the bank's own run under build/signoff. The
+# top asks for that run only when it is missing or older than the bank's
+# views, so that make signoff, whose first step has just made it, does not
+# repeat it; the check itself still fails unless that run says PASS on the
+# bank's final GDS and RTL.
+BANK_SIGNOFF_REPORT = $(BUILD)/signoff/dnlc_bank/report.json
+$(BANK_SIGNOFF_REPORT): $(bank_STAMPS)/abstract.done
+	$(SIGNOFF) run signoff/dnlc_bank.toml -D variant=$(BANK_ABSTRACT_VARIANT) -j $(SIGNOFF_JOBS)
+
+signoff-top: $(if $(filter $(TOP_ECO_VARIANTS),$(TOP_VARIANT)),$(TOP_VARIANT),finish)-top $(BANK_SIGNOFF_REPORT)
 	$(SIGNOFF) run signoff/dnlc_top.toml -D variant=$(TOP_VARIANT) \
 	  -D bank_variant=$(BANK_ABSTRACT_VARIANT) -j $(SIGNOFF_JOBS)
 
