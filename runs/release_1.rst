@@ -44,8 +44,8 @@ start   began (2026-12-27)      commit      end
                                             stage again from synthesis; ended with its
                                             session after 02:09, in the bank's ECO route
 6       02:45 (2026-12-28)      2d6f116,    again with an empty build cache: every
-                                90fe405     stage again from synthesis; advanced to 90fe405 at
-                                            02:59, in the bank's route; running at the time of
+                                74fc4a1     stage again from synthesis; advanced to 74fc4a1 at
+                                            03:00, in the bank's route; running at the time of
                                             writing
 ======  ======================  ==========  ==================================================
 
@@ -82,14 +82,17 @@ pictures): no input of a stage.
 Start 5 ended after 02:09, with the bank's ECO stage in its detailed
 route, when its session's environment was restarted; at 02:44 the
 machine's build cache was empty again and the clone was gone. Start 6
-runs in a new clone, again with an empty build cache, at 2d6f116 (only records changed since 929c4c7). At 02:59,
-with the bank in its route, the clone's checkout was advanced to 90fe405,
-which changes one thing: the sign-off between two of the top's ECO rounds
-judges only the check ``clocks``, the one part of its report that the next
-round reads (``--only clocks``); the top's verdict still comes from the
-full run after the last round. The bank's stages and its ``signoff-bank``
-step, whose make had read its rules already, are as in 2d6f116, and no
-top step had begun, so the top's step reads the rules of 90fe405.
+runs in a new clone, again with an empty build cache, at 2d6f116 (only records changed since 929c4c7). At 02:59
+and 03:00, with the bank in its route, the clone's checkout was advanced
+to 90fe405 and then to 74fc4a1, which change two rules of ``make`` and no
+stage: the sign-off between two of the top's ECO rounds judges only the
+check ``clocks``, the one part of its report that the next round reads
+(``--only clocks``), and the top's step no longer repeats the bank's full
+sign-off that the step ``signoff-bank`` has just made. The top's verdict
+still comes from the full run after the last round. The bank's stages and
+the step ``signoff-bank``, whose make had read its rules already, run as
+in 2d6f116; no top step had begun, so the top's step reads the rules of
+74fc4a1.
 
 2 Still to run
 ==============

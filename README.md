@@ -76,9 +76,9 @@ and its route was killed. The machine was then replaced, and its build
 folder, the working build's too, went with it: the run began again from
 synthesis at commit 929c4c7 (start 5 of record release_1), and, when that
 build folder was lost as well, once more at commit 2d6f116, advanced
-before the top's step to commit 90fe405, whose sign-off between two of the
+before the top's step to commit 74fc4a1, whose sign-off between two of the
 top's ECO rounds judges only the check `clocks` that the next round reads
-(start 6).
+and whose top step does not repeat the bank's sign-off (start 6).
 
 The figures below come from run bank_eco_2 (bank, commit 1cf01ca) and run
 top_route_13 (top layout of commits c1c600f and a9c3481 with the rounds of
