@@ -94,12 +94,50 @@ the step ``signoff-bank``, whose make had read its rules already, run as
 in 2d6f116; no top step had begun, so the top's step reads the rules of
 74fc4a1.
 
-2 Still to run
+2 Start 6: the bank
+===================
+
+Stage ends in the clone's stamps (``build/dnlc_bank/stamps``), from the
+start at 02:45:29:
+
+=================  ========  ======================================
+stage              ended     took
+=================  ========  ======================================
+elaborate, synth   02:46:25  1 min
+floorplan          02:47:42  1.3 min
+place              02:53:58  6.3 min
+cts                02:57:07  3.2 min
+route              03:44:03  47 min
+finish             03:47:09  3.1 min
+eco                04:15:12  28 min
+abstract           04:16:42  1.5 min
+signoff-bank       04:24:22  7.7 min (``signoff run``, 12 jobs)
+=================  ========  ======================================
+
+The step ``signoff-bank`` gave SIGNOFF PASS at ``dnlc_bank``: 28 passed,
+not applicable lock, frozen, antenna, rebuilt, levels and faults; setup
++31.4 ps at SS and hold +1.8 ps at FF in ``func``; the check ``record``
+52 of 52. Each of the bank's 50 figures in runs/signoff.csv (written by
+the ``--record`` run of bank_eco_2) equals this run's figure to the
+CSV's rounding, read by a comparison of report.json's figures with the
+file.
+
+The sign-off between two top ECO rounds now judges only ``clocks``. To
+see that such a run gives the rounds the same items as a full one, the
+bank's eco variant was judged once more in the same clone with
+``signoff run signoff/dnlc_bank.toml -D variant=eco --only clocks -j 3``
+(its own output folder, 706 s at 3 jobs, beside the abstract and the
+full run): its check ``clocks`` (16 of 16 items passed) equals that of
+the full run's report.json in status, items, figures and notes; only
+its ``seconds`` differ (706 s against 401 s). The bank's clocks items all
+pass, so the failing items that the top's rounds read are not compared
+by this probe; they come from the same check on the top.
+
+3 Still to run
 ==============
 
-Start 6 was at the bank's detailed route at the time of writing. After
-it: the bank's ECO stage, abstract and sign-off; the top from synthesis to
-its finishing stage; rounds 1 to 5, each followed by the sign-off of the
+Start 6 was at the top's placement at the time of writing. After it: the
+top's tree, route and finishing stages; rounds 1 to 5, each followed by the sign-off of the
 check ``clocks`` (rounds 1 to 4) or by the next round; round 6; the final
 sign-off of the top (variant eco6); then ``views``, ``xcheck``,
 ``scan-sim-bank``, ``scan-sim-top``, ``flat-timing``, ``clock-skew``,
