@@ -133,12 +133,59 @@ its ``seconds`` differ (706 s against 401 s). The bank's clocks items all
 pass, so the failing items that the top's rounds read are not compared
 by this probe; they come from the same check on the top.
 
-3 Still to run
+3 Start 6: the top
+==================
+
+The step ``signoff-top`` began at 04:24:22, after ``signoff-bank``; with
+the rules of 74fc4a1 it did not repeat the bank's sign-off. Stage ends in
+``build/dnlc_top/stamps``:
+
+===================  ========  ==================================================
+stage                ended     took, figures
+===================  ========  ==================================================
+elaborate, synth     04:25:23  1 min
+floorplan            04:27:06  1.7 min
+place                04:34:10  7.1 min
+cts                  04:46:39  12.5 min
+route                05:42:44  56 min; detailed route 26,832, 5,107, 4,032, 270
+                               and 1 markers, 1 at its end (run top_route_12:
+                               1 marker after its six passes)
+finish               05:48:34  5.8 min
+eco (round 1)        06:42:23  54 min; 1,411 bank-output capture registers;
+                               before repair 231 setup and 496 hold endpoints
+                               failing; 2,083 cells added, 422 resized or moved,
+                               none removed; route of every signal net
+                               28,070 markers after its first pass, 0 at its
+                               end (run top_route_12: the same)
+sign-off, round 1    06:53:56  11.5 min (``--only clocks``, 12 jobs)
+eco2 (round 2)       07:32:20  38.4 min; 16 setup and 1 hold endpoint failing
+                               before repair; the 3 failing clocks items read;
+                               42 added, 178 resized or moved; route session 1
+                               stopped by DRT-1231 at
+                               u_miss_table/g_entry[29].u_match/_153_/A, session
+                               2: 2,794, 246, 175, 6, 0 markers
+===================  ========  ==================================================
+
+The sign-off of round 1, of the check ``clocks`` alone, failed the same
+three items that the full sign-off of run top_route_12 had failed: clock
+slew 61.266 ps at TT (at most 60) at
+``u_miss_table/g_entry[8].key[5]$_DFF_P_/CLK``, 7 of 11,672 pins over, in
+``func`` and in ``shift``, and port skew 47.863 ps at SS (at most 46.9)
+at ``u_inv_in/g_copy[1].part[37]$_DFF_P_``, 3 of 2,411 port registers
+over. It took 11.5 minutes where the full runs between the rounds of the
+working build took 23 to 25. Round 2 read them and made the same two
+changes as in run top_route_13, section 1.2 (the leaf driver of
+``g_entry[8]`` from BUFx8 to BUFx10; one BUFx4f ahead of
+``u_inv_in/g_copy[1]``'s early leaf), and rounds 1 and 2 repeat that
+run's and run top_route_12's counts of failing endpoints, added and
+changed cells and markers pass by pass.
+
+4 Still to run
 ==============
 
-Start 6 was at the top's placement at the time of writing. After it: the
-top's tree, route and finishing stages; rounds 1 to 5, each followed by the sign-off of the
-check ``clocks`` (rounds 1 to 4) or by the next round; round 6; the final
+Start 6 was at the sign-off of round 2 at the time of writing. After it:
+rounds 3 to 5, each followed by the sign-off of the check ``clocks``
+(rounds 3 and 4) or by the next round; round 6; the final
 sign-off of the top (variant eco6); then ``views``, ``xcheck``,
 ``scan-sim-bank``, ``scan-sim-top``, ``flat-timing``, ``clock-skew``,
 ``ir-combined``, ``ir-maps``, ``own-checks-bank`` and ``own-checks-top``.
