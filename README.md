@@ -78,7 +78,12 @@ synthesis at commit 929c4c7 (start 5 of record release_1), and, when that
 build folder was lost as well, once more at commit 2d6f116, advanced
 before the top's step to commit 74fc4a1, whose sign-off between two of the
 top's ECO rounds judges only the check `clocks` that the next round reads
-and whose top step does not repeat the bank's sign-off (start 6).
+and whose top step does not repeat the bank's sign-off (start 6). Start 6
+rebuilt the bank and gave SIGNOFF PASS at `dnlc_bank` with every figure of
+run bank_eco_2 repeated, then took the top from synthesis through its
+second ECO round with the working build's figures stage by stage (record
+release_1, sections 2 and 3); it stopped with the working session, and the
+rest runs in the next.
 
 The figures below come from run bank_eco_2 (bank, commit 1cf01ca) and run
 top_route_13 (top layout of commits c1c600f and a9c3481 with the rounds of
