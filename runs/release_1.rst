@@ -164,6 +164,8 @@ eco2 (round 2)       07:32:20  38.4 min; 16 setup and 1 hold endpoint failing
                                stopped by DRT-1231 at
                                u_miss_table/g_entry[29].u_match/_153_/A, session
                                2: 2,794, 246, 175, 6, 0 markers
+sign-off, round 2    07:49:02  16.7 min (``--only clocks``, 12 jobs, beside a
+                               CI check of the repository)
 ===================  ========  ==================================================
 
 The sign-off of round 1, of the check ``clocks`` alone, failed the same
@@ -180,12 +182,17 @@ changes as in run top_route_13, section 1.2 (the leaf driver of
 run's and run top_route_12's counts of failing endpoints, added and
 changed cells and markers pass by pass.
 
+The sign-off of round 2 failed the two clock-slew items of run
+top_route_13, section 2: 60.784 ps at TT at
+``u_miss_table/g_entry[20].key[9]$_DFF_P_/CLK``, 4 of 11,672 pins over, in
+``func`` and ``shift``; port skew met.
+
 4 Still to run
 ==============
 
-Start 6 was at the sign-off of round 2 at the time of writing. After it:
-rounds 3 to 5, each followed by the sign-off of the check ``clocks``
-(rounds 3 and 4) or by the next round; round 6; the final
+Start 6 was in round 3 at the time of writing. After it: rounds 3 to 5,
+each followed by the sign-off of the check ``clocks`` (rounds 3 and 4) or
+by the next round; round 6; the final
 sign-off of the top (variant eco6); then ``views``, ``xcheck``,
 ``scan-sim-bank``, ``scan-sim-top``, ``flat-timing``, ``clock-skew``,
 ``ir-combined``, ``ir-maps``, ``own-checks-bank`` and ``own-checks-top``.
