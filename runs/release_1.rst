@@ -45,8 +45,9 @@ start   began (2026-12-27)      commit      end
                                             session after 02:09, in the bank's ECO route
 6       02:45 (2026-12-28)      2d6f116,    again with an empty build cache: every
                                 74fc4a1     stage again from synthesis; advanced to 74fc4a1 at
-                                            03:00, in the bank's route; running at the time of
-                                            writing
+                                            03:00, in the bank's route; the bank signed and the
+                                            top through its third ECO round; stopped with its
+                                            session after 08:28, in round 3's sign-off
 ======  ======================  ==========  ==================================================
 
 Start 2 rebuilt the bank bit for bit as the working build had it: the
@@ -166,6 +167,12 @@ eco2 (round 2)       07:32:20  38.4 min; 16 setup and 1 hold endpoint failing
                                2: 2,794, 246, 175, 6, 0 markers
 sign-off, round 2    07:49:02  16.7 min (``--only clocks``, 12 jobs, beside a
                                CI check of the repository)
+eco3 (round 3)       08:28:02  39 min; 326 setup endpoints failing before
+                               repair; the same 9 capture gates delayed and the
+                               g_entry[20] leaf driver BUFx8 -> BUFx10; 172
+                               added, 341 resized or moved, 5 removed; one
+                               route session: 3,145, 173, 108, 2, 0 markers
+                               (run top_route_13: the same)
 ===================  ========  ==================================================
 
 The sign-off of round 1, of the check ``clocks`` alone, failed the same
@@ -190,9 +197,9 @@ top_route_13, section 2: 60.784 ps at TT at
 4 Still to run
 ==============
 
-Start 6 was in round 3 at the time of writing. After it: rounds 3 to 5,
-each followed by the sign-off of the check ``clocks`` (rounds 3 and 4) or
-by the next round; round 6; the final
+Start 6 stopped with its working session after round 3 (08:28), in the
+sign-off of round 3. Still to run: that sign-off; rounds 4 and 5, the
+fourth followed by the sign-off of the check ``clocks``; round 6; the final
 sign-off of the top (variant eco6); then ``views``, ``xcheck``,
 ``scan-sim-bank``, ``scan-sim-top``, ``flat-timing``, ``clock-skew``,
 ``ir-combined``, ``ir-maps``, ``own-checks-bank`` and ``own-checks-top``.

@@ -81,7 +81,7 @@ top's ECO rounds judges only the check `clocks` that the next round reads
 and whose top step does not repeat the bank's sign-off (start 6). Start 6
 rebuilt the bank and gave SIGNOFF PASS at `dnlc_bank` with every figure of
 run bank_eco_2 repeated, then took the top from synthesis through its
-second ECO round with the working build's figures stage by stage (record
+third ECO round with the working build's figures stage by stage (record
 release_1, sections 2 and 3); it stopped with the working session, and the
 rest runs in the next.
 
