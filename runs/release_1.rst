@@ -18,9 +18,8 @@ FLOW_HOME, PDK_ROOT and PYTHON_EXE in the environment:
 The run takes longer than one working session, and a session's end stops
 every run, so it runs in parts; ``make`` keeps each finished stage by the
 content hash of its inputs (``build/<level>/stamps``) and starts the
-stopped one again. This record lists every start, failed ones too. The run
-has not finished at the time of writing: the README's table still comes
-from the working build until it does.
+stopped one again. This record lists every start, failed ones too. Start 7
+finished the run: every step passed (section 4).
 
 1 Starts
 ========
@@ -48,6 +47,10 @@ start   began (2026-12-27)      commit      end
                                             03:00, in the bank's route; the bank signed and the
                                             top through its third ECO round; stopped with its
                                             session after 08:28, in round 3's sign-off
+7       08:43 (2026-12-28)      048fb35     in the same clone and build folder as start 6:
+                                            the bank's step again, then the top from round
+                                            3's sign-off on; every step passed, ended
+                                            11:27:43 with exit status 0
 ======  ======================  ==========  ==================================================
 
 Start 2 rebuilt the bank bit for bit as the working build had it: the
@@ -194,15 +197,77 @@ top_route_13, section 2: 60.784 ps at TT at
 ``u_miss_table/g_entry[20].key[9]$_DFF_P_/CLK``, 4 of 11,672 pins over, in
 ``func`` and ``shift``; port skew met.
 
-4 Still to run
-==============
+4 Start 7: the end of the run
+=============================
 
-Start 6 stopped with its working session after round 3 (08:28), in the
-sign-off of round 3. Still to run: that sign-off; rounds 4 and 5, the
-fourth followed by the sign-off of the check ``clocks``; round 6; the final
-sign-off of the top (variant eco6); then ``views``, ``xcheck``,
-``scan-sim-bank``, ``scan-sim-top``, ``flat-timing``, ``clock-skew``,
-``ir-combined``, ``ir-maps``, ``own-checks-bank`` and ``own-checks-top``.
-After it, ``signoff run --release`` at both levels in the same clone,
-each with a folder of its own. The working build's figures (records
-bank_eco_2 and top_route_13) are what this run is expected to repeat.
+Start 7 (08:43:44, commit 048fb35, which differs from 74fc4a1 only in
+README and this record) ran in the same clone and build folder. Its step
+``signoff-bank`` ran the bank's full sign-off again: SIGNOFF PASS, 28
+passed (not applicable: lock, since the clone has no locked limits beside
+it, frozen, antenna, rebuilt, levels, faults). The top then went on from
+the sign-off of round 3; stage ends in ``build/dnlc_top/stamps`` and the
+sign-off reports:
+
+===================  ========  ==================================================
+stage                ended     took, figures
+===================  ========  ==================================================
+sign-off, round 3    09:06:37  12.6 min (``--only clocks``): port skew 46.917 ps
+                               at SS (``u_fill_queue/input_word[68]``, 1 of
+                               2,411), clock slew 60.065 ps at TT (2 pins), in
+                               func and shift; run top_route_13, section 4: the
+                               same
+eco4 (round 4)       09:40:06  33.5 min; 3 capture gates delayed, 14 slew
+                               drivers sized up, 17 resized, 6 hold buffers;
+                               route 101, 86, 2, 2, 0 markers after its first
+                               pass (run top_route_13, section 5: the same)
+sign-off, round 4    09:51:54  11.8 min: port skew 49.294 ps at SS
+                               (``u_fill_queue/input_word[72]``, 7 of 2,411);
+                               slew met (run top_route_13: the same)
+eco5 (round 5)       10:33:51  42 min, beside the bank's release run; the same
+                               5 hold buffers removed (hold13834, hold17719,
+                               hold17720, hold17835, hold17929), 5 slew drivers,
+                               5 resized, 9 hold buffers; 10 added, 10 resized or
+                               moved, 5 removed; route 466, 85, 69, 2, 2, 0
+                               markers (section 8.2 of run top_route_13: the same)
+eco6 (round 6)       10:43:33  9.7 min; 9 passes, 140 clock cells below 9
+                               gates swapped to SLVT, top registers 633.3 to
+                               728.0 ps (94.7 ps) (section 11.2: the same)
+signoff-top          11:13:15  29.7 min, full run, variant eco6
+views to own checks  11:27:43  14.5 min
+===================  ========  ==================================================
+
+The full top sign-off gave SIGNOFF PASS at ``dnlc_top``: 30 passed
+(not applicable: frozen, antenna, rebuilt, faults; the clone now had the
+locked limits beside it, so lock and record ran and passed); setup +10.9
+ps at SS, +119.0 ps at TT, +158.1 ps at FF in func, +735.8 ps in shift;
+hold +3.9 ps at FF, +8.4 ps at SS; port skew 42.7 ps (limit 46.9), clock
+slew 59.802 ps at TT (limit 60); IR 1.26%; power 273.87 mW; die 94,917
+um2; the check ``record`` passed against runs/signoff.csv.
+
+``make signoff``'s summary (``build/signoff/summary.txt``), every step
+PASS: signoff-bank, signoff-top, views, xcheck, scan-sim-bank,
+scan-sim-top, flat-timing, clock-skew, ir-combined, ir-maps,
+own-checks-bank, own-checks-top. The whole start took 9,839 s (``time
+-p``). ``make ir-maps`` redrew the committed maps in the clone and left
+its checkout unchanged (``git status`` clean).
+
+5 The release runs
+==================
+
+``signoff run signoff/dnlc_bank.toml --release --out
+build/signoff/release_dnlc_bank -j 3`` in the clone (10:12 to 10:43,
+beside round 5): SIGNOFF PASS dnlc_bank, 29 passed (not applicable:
+frozen, antenna, rebuilt, levels, faults); lock passed (2 of 2 files);
+record passed; setup +31.4 ps at SS, hold +1.8 ps at FF, IR 0.69%.
+
+``signoff run signoff/dnlc_top.toml --release --out
+build/signoff/release_dnlc_top -j 12`` began at 14:35 in the clone; its
+verdict is not in this record yet.
+
+6 Still open
+============
+
+The own checks' figures of this run (flat timing, clock skew, combined IR,
+SLVT share, scan shift) are in its build folder and passed; they are not
+yet copied into this record or the README's table, which still names the
+working build's runs.

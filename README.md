@@ -26,8 +26,14 @@ ImageMagick's `convert`.
 ## Status
 
 Both levels give SIGNOFF PASS, and every check across the hierarchy meets
-its limit; release 1.0 waits for the clean-checkout `make signoff` (below),
-which is running in parts across working sessions.
+its limit. The clean-checkout `make signoff` (record release_1) finished
+at commit 048fb35 with every step passed: SIGNOFF PASS at `dnlc_bank` (28
+passed) and at `dnlc_top` (30 passed; setup +10.9 ps at SS, hold +3.9 ps
+at FF), the views, both scan simulations, flat timing, clock skew, the
+combined IR drop and its maps and the own checks of both levels; `signoff
+run --release` gave SIGNOFF PASS at `dnlc_bank` (29 passed). The top's
+release run and the table's move to that run's figures are still open,
+so release 1.0 is not yet named.
 
 The bank partition: run bank_eco_2 (the routed bank of run bank_route_6,
 commit 8e2beb0, with its clock cells on M5 pairs, after the ECO stage of
