@@ -238,11 +238,46 @@ views to own checks  11:27:43  14.5 min
 
 The full top sign-off gave SIGNOFF PASS at ``dnlc_top``: 30 passed
 (not applicable: frozen, antenna, rebuilt, faults; the clone now had the
-locked limits beside it, so lock and record ran and passed); setup +10.9
-ps at SS, +119.0 ps at TT, +158.1 ps at FF in func, +735.8 ps in shift;
-hold +3.9 ps at FF, +8.4 ps at SS; port skew 42.7 ps (limit 46.9), clock
-slew 59.802 ps at TT (limit 60); IR 1.26%; power 273.87 mW; die 94,917
-um2; the check ``record`` passed against runs/signoff.csv.
+locked limits beside it, so lock and record ran and passed); setup in
+func +10.9 ps at SS (``inv_data[258]`` to ``u_inv_in/g_copy[1].part[49]``),
++150.4 ps at TT, +213.5 ps at FF, output setup +29.2 ps at SS
+(``miss_data[92]``), +735.8 ps in shift; hold +3.9 ps at FF
+(``fill_data[74]``), +8.4 ps at SS, +13.0 ps at TT; port skew of ``clk``
+41.5 ps at SS (limit 46.9 ps; ``ring_clk`` 42.7 ps against 500 ps), clock
+slew 59.802 ps at TT (limit 60 ps); IR 1.26%; power 273.87 mW; die 94,917
+um2; the check ``record`` passed against runs/signoff.csv. Each of these
+equals the working build's figure of run top_route_13, section 11.3.
+
+The own checks of the same start (from its log):
+
+==============================  ================================================  ==================
+check                           figure                                            limit
+==============================  ================================================  ==================
+``make views``                  20 views checked, ``build/views/MANIFEST.tsv``    every view
+                                written at commit 048fb35
+``make xcheck``                 7 control outputs (134 bits) known at each of     none unknown
+                                746 clk edges
+``make scan-sim-bank``          24 chains, 8,405 flops, longest 353, 0 failures   every chain
+``make scan-sim-top``           128 chains, 45,292 flops, longest 369, 0          every chain
+                                failures
+``make flat-timing``            setup +0.4 ps at SS, +173.2 ps at FF in func;     no violation
+                                +735.8 and +839.1 ps in shift; hold +10.4 ps at
+                                SS, +9.3 ps at FF, both modes
+``make clock-skew``             partitions 70.2 ps at SS, 66.5 ps at FF;          80 ps; 100 ps
+                                hierarchy clk 94.7 ps at SS, 86.5 ps at FF;
+                                ring_clk 72.7 and 70.6 ps
+``make ir-combined``            rails: VDD 2.38%, VSS 2.35%; clock cells: VDD     3%; 2%
+                                1.95%, VSS 1.84% (the bank's
+                                clkbuf_leaf_12_clk_regs in u_bank2, u_bank3)
+``make own-checks-bank``        outline 1.400, utilization 62.3% final, SLVT      1.4:1; 25%
+                                14.6% of 38,132 cells
+``make own-checks-top``         SLVT 6.6% of the top's 56,025 cells, 12.4% of     25%; 10 um
+                                the chip's 208,553; channel 9.46 um
+==============================  ================================================  ==================
+
+The worst-instance table (``build/signoff/ir_worst.txt``) equals that of
+run top_route_13, section 6, line for line. Every figure above equals the
+working build's (run top_route_13, section 11.3).
 
 ``make signoff``'s summary (``build/signoff/summary.txt``), every step
 PASS: signoff-bank, signoff-top, views, xcheck, scan-sim-bank,
@@ -261,13 +296,12 @@ frozen, antenna, rebuilt, levels, faults); lock passed (2 of 2 files);
 record passed; setup +31.4 ps at SS, hold +1.8 ps at FF, IR 0.69%.
 
 ``signoff run signoff/dnlc_top.toml --release --out
-build/signoff/release_dnlc_top -j 12`` began at 14:35 in the clone; its
-verdict is not in this record yet.
+build/signoff/release_dnlc_top -j 12`` in the clone (14:35 to 15:04,
+1,729 s): SIGNOFF PASS dnlc_top, 30 passed (not applicable: frozen,
+antenna, rebuilt, faults); lock passed (2 of 2 files), levels passed (the
+bank's own run on this GDS and RTL), record 52 of 52, clocks 16 of 16.
 
-6 Still open
-============
+Release 1.0 is commit 048fb35: its clean-checkout ``make signoff`` passed
+every step, and ``signoff run --release`` gave SIGNOFF PASS at both
+levels. The README's table comes from this record.
 
-The own checks' figures of this run (flat timing, clock skew, combined IR,
-SLVT share, scan shift) are in its build folder and passed; they are not
-yet copied into this record or the README's table, which still names the
-working build's runs.

@@ -47,6 +47,8 @@ top_route_13 R3   dnlc_top   eco3    -4.6        -5.0       0.2     0         0 
 top_route_13 R4   dnlc_top   eco4    -2.9        -2.9       6.7     0         0      94,917 die        851e107
 top_route_13 R5   dnlc_top   eco5    9.4         0          5.4     0         0      94,917 die        5d2c856
 top_route_13 R6   dnlc_top   eco6    10.9        0          3.9     0         0      94,917 die        fb4b19f
+release_1 bank    dnlc_bank  eco     31.4        0          1.8     0         0      16,894 die        048fb35
+release_1 top     dnlc_top   eco6    10.9        0          3.9     0         0      94,917 die        048fb35
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
 For top_route_2 the WNS and hold are the flow's estimates after the repair
@@ -104,4 +106,7 @@ SLVT twins on R5's routed top with no cell moved and no wire changed,
 judged by a full sign-off (SIGNOFF PASS) with the same figures; with it
 the clock spread across the hierarchy meets its limit (record top_route_13,
 section 11). release_1 is the clean-checkout ``make signoff`` for release
-1.0, in parts across working sessions; its record lists every start.
+1.0, in parts across working sessions; its record lists every start. It
+finished at commit 048fb35 with every step passed, and ``signoff run
+--release`` gave SIGNOFF PASS at both levels; its figures equal those of
+bank_eco_2 and top_route_13 R6.

@@ -25,15 +25,16 @@ ImageMagick's `convert`.
 
 ## Status
 
-Both levels give SIGNOFF PASS, and every check across the hierarchy meets
-its limit. The clean-checkout `make signoff` (record release_1) finished
-at commit 048fb35 with every step passed: SIGNOFF PASS at `dnlc_bank` (28
-passed) and at `dnlc_top` (30 passed; setup +10.9 ps at SS, hold +3.9 ps
-at FF), the views, both scan simulations, flat timing, clock skew, the
-combined IR drop and its maps and the own checks of both levels; `signoff
-run --release` gave SIGNOFF PASS at `dnlc_bank` (29 passed). The top's
-release run and the table's move to that run's figures are still open,
-so release 1.0 is not yet named.
+Release 1.0 is commit 048fb35. Both levels give SIGNOFF PASS, and every
+check across the hierarchy meets its limit, in the clean-checkout `make
+signoff` of that commit (record release_1), which finished with every
+step passed: SIGNOFF PASS at `dnlc_bank` (28 passed) and at `dnlc_top` (30
+passed; setup +10.9 ps at SS, hold +3.9 ps at FF), the hand-off views with
+their manifest, both scan simulations, flat timing, clock skew, the
+combined IR drop and its maps and the own checks of both levels. `signoff
+run --release` in the same clone gave SIGNOFF PASS at `dnlc_bank` (29
+passed) and at `dnlc_top` (30 passed, the checks `lock`, `levels` and
+`record` among them). No item is open in `signoff/pending`.
 
 The bank partition: run bank_eco_2 (the routed bank of run bank_route_6,
 commit 8e2beb0, with its clock cells on M5 pairs, after the ECO stage of
@@ -72,31 +73,19 @@ its maps in `doc/images/dnlc_top_ir_vdd.png` and `_vss.png` and the worst
 instances in `runs/top_route_13.rst` (sections 6, 9 and 11).
 `signoff/pending` is gone: no item is open.
 
-The clean-checkout `make signoff` from which the table below is to come
-(record release_1) began at commit 5d2c856 and went on at commit fb4b19f:
-it rebuilt and signed the bank bit for bit as the working build had it,
-built the top to its finishing stage and ran its first ECO round, whose
-netlist and database equalled the working build's. A start was lost when
-a sign-off of the working build beside it pushed the machine out of memory
-and its route was killed. The machine was then replaced, and its build
-folder, the working build's too, went with it: the run began again from
-synthesis at commit 929c4c7 (start 5 of record release_1), and, when that
-build folder was lost as well, once more at commit 2d6f116, advanced
-before the top's step to commit 74fc4a1, whose sign-off between two of the
-top's ECO rounds judges only the check `clocks` that the next round reads
-and whose top step does not repeat the bank's sign-off (start 6). Start 6
-rebuilt the bank and gave SIGNOFF PASS at `dnlc_bank` with every figure of
-run bank_eco_2 repeated, then took the top from synthesis through its
-third ECO round with the working build's figures stage by stage (record
-release_1, sections 2 and 3); it stopped with the working session, and the
-rest runs in the next.
+The clean-checkout `make signoff` ran in seven starts across working
+sessions, the fifth and sixth from synthesis with an empty build cache; make keeps
+each finished stage by the content hash of its inputs, and every stage
+repeated the working build's figures (record release_1).
 
-The figures below come from run bank_eco_2 (bank, commit 1cf01ca) and run
-top_route_13 (top layout of commits c1c600f and a9c3481 with the rounds of
-commits a525376, 1a0a01b, 851e107, 5d2c856 and fb4b19f, judged with the
-configuration of commit fb4b19f), unless a row names another run. They were
-made in the build folder of the working checkout, not yet by one
-clean-checkout `make signoff`.
+The figures below come from record release_1: the clean-checkout `make
+signoff NUM_CORES=12 SIGNOFF_JOBS=12` at commit 048fb35 (every step passed,
+both levels SIGNOFF PASS), with `signoff run --release` in the same clone
+at both levels (bank: SIGNOFF PASS, 29 passed; top: SIGNOFF PASS, 30 passed). Its
+layout repeats the working build's runs bank_eco_2 and top_route_13 figure
+for figure. A row that names another run took its figure there: the
+bench's throughput, latency and virus runs, the mutant campaigns and the
+bank's clock share read on bank_route_6.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -105,26 +94,26 @@ clean-checkout `make signoff`.
 | power virus load (`test=virus`, its window) | every bank reading and comparing | 999 lookups and 999 invalidations a kilocycle; each bank issuing in 0.625 of the cycles (the design's bound); name store and fill queue 1.0 access a cycle | bank_route_5 |
 | bench mutants caught, bank and top | 85% and 70% | bank 93% and 95%; top 93% and 95% (control logic second) | mutants_2 |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% | bank_route_5, mutants_2 |
-| partition outline and utilization | 1.4:1 at 56% | core 108.00 x 151.20 um (1.400), 56% placed (bank_route_5), 62.3% final | bank_eco_2 (`make own-checks-bank`) |
-| partition die area | at most 17,000 um2 | 16,894 um2 | bank_eco_2 |
-| bank setup and hold, both modes, SS and FF | no violation | setup +31.4 ps (SS), hold +1.8 ps (FF) | bank_eco_2 |
-| bank clock skew and slew (TT) | 80 ps; 60 ps | 48.7 ps; 41.7 ps (`signoff`); 117.5 ps over registers and SRAM pins at SS in the project's flat check of signoff_1, before the SRAM clocks moved up | bank_eco_2; signoff_1 |
-| bank routing, DRC, LVS | clean | no marker, DRC and LVS passed | bank_eco_2 |
-| bank IR drop at the virus power | 1.1% (its share) | 0.69% (VSS) and 0.67% (VDD), at SRAMs; worst clock cell 0.32% (VDD) and 0.28% (VSS) against a clock share of 0.3%, read on bank_route_6, whose tree bank_eco_2 kept | bank_eco_2; bank_route_6 |
-| bank power on the virus window at TT | .. | 53.78 mW | bank_eco_2 |
-| top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | top_route_13 |
-| top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | top_route_13 (`make own-checks-top`) |
-| top setup and hold (`signoff`, bank views) | no violation | setup +10.9 ps (SS), +150.4 ps (TT), +213.5 ps (FF), +735.8 ps in `shift`; hold +3.9 ps (FF), +8.4 ps (SS) | top_route_13 |
-| flat timing across the hierarchy | no violation | setup +0.4 ps (SS), +173.2 ps (FF), met in `shift`; hold +10.4 ps (SS), +9.3 ps (FF) | top_route_13 (`make flat-timing`) |
-| clock skew within a partition and across the hierarchy | 80 ps; 100 ps | partition 70.2 ps (SS); hierarchy clk 94.7 ps (SS), 86.5 ps (FF), ring_clk 72.7 ps (SS), 70.6 ps (FF) | top_route_13 (`make clock-skew`) |
-| top clock slew (TT) and port skew | 60 ps; 46.9 ps | 59.8 ps; port skew 41.5 ps (SS) | top_route_13 |
-| top static IR at the virus power | 1.3% (its share) | 1.26% VDD, 1.19% VSS (at the banks' pins) | top_route_13 |
-| combined IR at 1.25 times the virus power | 3% a rail, 2% at clock cells | rails 2.38% VDD, 2.35% VSS; clock cells 1.95% VDD, 1.84% VSS (the bank's `clkbuf_leaf_12_clk_regs`) | top_route_13 (`make ir-combined`, maps by `make ir-maps`) |
-| top routing, DRC, LVS | clean | no marker, DRC and LVS passed | top_route_13 |
-| SLVT share of instances | at most 25% | bank 14.6% of 38,132; top's own 6.6% of 56,025; chip 12.4% of 208,553 | bank_eco_2 (`make own-checks-bank`), top_route_13 (`own-checks-top`) |
-| scan chains | at most 400 flops, one clock each | bank 24 of at most 353; top 32 of its own, the longest chain 369 | bank_eco_2; top_route_13 |
-| scan shift through every chain at 100 MHz | every chain | bank 24 chains, 8,405 flops, passed; top 128 chains, 45,292 flops, passed | bank_eco_2 (`make scan-sim-bank`); top_route_13 (`make scan-sim-top`) |
-| control outputs known after reset (four-state) | none unknown | 7 outputs (134 bits) known at 746 edges | `make xcheck`, 825b2bf |
+| partition outline and utilization | 1.4:1 at 56% | core 108.00 x 151.20 um (1.400), 56% placed (bank_route_5), 62.3% final | release_1 (`make own-checks-bank`) |
+| partition die area | at most 17,000 um2 | 16,894 um2 | release_1 |
+| bank setup and hold, both modes, SS and FF | no violation | setup +31.4 ps (SS), hold +1.8 ps (FF) | release_1 |
+| bank clock skew and slew (TT) | 80 ps; 60 ps | 48.7 ps; 41.7 ps (`signoff`); 117.5 ps over registers and SRAM pins at SS in the project's flat check of signoff_1, before the SRAM clocks moved up | release_1; signoff_1 |
+| bank routing, DRC, LVS | clean | no marker, DRC and LVS passed | release_1 |
+| bank IR drop at the virus power | 1.1% (its share) | 0.69% (VSS) and 0.67% (VDD), at SRAMs; worst clock cell 0.32% (VDD) and 0.28% (VSS) against a clock share of 0.3%, read on bank_route_6, whose tree bank_eco_2 kept | release_1; bank_route_6 |
+| bank power on the virus window at TT | .. | 53.78 mW | release_1 |
+| top die area | at most 95,000 um2 | 296.32 x 320.32 um, 94,917 um2 | release_1 |
+| top channel between the rows, and gaps | at most 10 um | channel 9.46 um, gaps 2.00 to 2.11 um | release_1 (`make own-checks-top`) |
+| top setup and hold (`signoff`, bank views) | no violation | setup +10.9 ps (SS), +150.4 ps (TT), +213.5 ps (FF), +735.8 ps in `shift`; hold +3.9 ps (FF), +8.4 ps (SS) | release_1 |
+| flat timing across the hierarchy | no violation | setup +0.4 ps (SS), +173.2 ps (FF), met in `shift`; hold +10.4 ps (SS), +9.3 ps (FF) | release_1 (`make flat-timing`) |
+| clock skew within a partition and across the hierarchy | 80 ps; 100 ps | partition 70.2 ps (SS); hierarchy clk 94.7 ps (SS), 86.5 ps (FF), ring_clk 72.7 ps (SS), 70.6 ps (FF) | release_1 (`make clock-skew`) |
+| top clock slew (TT) and port skew | 60 ps; 46.9 ps | 59.8 ps; port skew 41.5 ps (SS) | release_1 |
+| top static IR at the virus power | 1.3% (its share) | 1.26% VDD, 1.19% VSS (at the banks' pins) | release_1 |
+| combined IR at 1.25 times the virus power | 3% a rail, 2% at clock cells | rails 2.38% VDD, 2.35% VSS; clock cells 1.95% VDD, 1.84% VSS (the bank's `clkbuf_leaf_12_clk_regs`) | release_1 (`make ir-combined`, maps by `make ir-maps`) |
+| top routing, DRC, LVS | clean | no marker, DRC and LVS passed | release_1 |
+| SLVT share of instances | at most 25% | bank 14.6% of 38,132; top's own 6.6% of 56,025; chip 12.4% of 208,553 | release_1 (`make own-checks-bank`, `own-checks-top`) |
+| scan chains | at most 400 flops, one clock each | bank 24 of at most 353; top 32 of its own, the longest chain 369 | release_1 |
+| scan shift through every chain at 100 MHz | every chain | bank 24 chains, 8,405 flops, passed; top 128 chains, 45,292 flops, passed | release_1 (`make scan-sim-bank`, `scan-sim-top`) |
+| control outputs known after reset (four-state) | none unknown | 7 outputs (134 bits) known at 746 edges | release_1 (`make xcheck`) |
 | register map walked through the ring | every register, after each reset | 80 registers, 3 resets, passed | `test=ring`, ae6c361 |
 
 ## Open items
@@ -166,10 +155,10 @@ clean-checkout `make signoff`.
   mended that (section 8.2).
 - A clean-checkout `make signoff` runs the bank, the top, six top ECO
   rounds with a sign-off of the check `clocks` after each of the first
-  four, and the full sign-off of both levels, which takes longer than one
-  working session: it has to be resumed in the same build
-  folder to finish (record release_1). A top sign-off and a top detailed
-  route together need more than the machine's 47 GB.
+  four, and the full sign-off of both levels: about 7.5 hours on this
+  machine, longer than one working session, so the release's run was
+  resumed in the same build folder (record release_1). A top sign-off and
+  a top detailed route together need more than the machine's 47 GB.
 - Hold buffers of run top_route_10 by class (its record, section 4): 3,194
   in all, 1,243 from input ports, 1,067 at the spine SRAMs' write inputs,
   626 between top registers and 258 on scan links. The input-port class,
@@ -178,9 +167,9 @@ clean-checkout `make signoff`.
 - The combined drop at the worst clock cell is 1.95% against 2% (the
   bank's leaf buffer, 0.32% of the bank's own drop against its clock share
   of 0.3%, plus the top's 1.24% at the bank's pins).
-- The IR maps and worst-instance table are drawn from run top_route_13's
-  sixth round, whose top gives SIGNOFF PASS; the hand-off views of it and
-  release 1.0 wait for the clean-checkout `make signoff`.
+- The IR maps and the worst-instance table are drawn from the signed
+  layout; the release run's `make ir-maps` redrew them unchanged (record
+  release_1, section 4).
 - The interface specification gives the invalidation no response (section
   4.3), where the plan answers it with status invalidated; its tag field is
   listed as an unread input in the top's sign-off configuration.
