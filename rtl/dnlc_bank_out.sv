@@ -41,6 +41,8 @@ module dnlc_bank_out
 );
 
   localparam int FILL_COUNT_W    = $clog2(FILL_RSP_CREDITS + 1);
+  localparam int ORDER_DEPTH     = LOOKUP_RSP_DEPTH + FILL_RSP_CREDITS;
+  localparam int ORDER_POINTER_W = $clog2(ORDER_DEPTH);
   localparam int MISS_POINTER_W  = $clog2(MISS_DEPTH);
   localparam int HEADER_W        = TAG_W + REQ_INV_W;
   localparam int LENGTH_LSB      = SIG_W + SET_W;
@@ -62,6 +64,14 @@ module dnlc_bank_out
   logic [RSP_W-1:0]          fill_head;
   logic [FILL_COUNT_W-1:0]   fill_rsp_count;
   logic                      rsp_clk;
+
+  // Response order
+  logic [ORDER_DEPTH-1:0]     order_fill;
+  logic [ORDER_POINTER_W-1:0] order_head;
+  logic [ORDER_POINTER_W-1:0] order_tail;
+  logic                       order_push;
+  logic                       order_pop;
+  logic                       fill_turn;
 
   // Miss FIFO
   logic [MISS_POINTER_W-1:0] miss_head;
@@ -89,6 +99,12 @@ module dnlc_bank_out
 
   function automatic logic [MISS_POINTER_W-1:0] next_slot(input logic [MISS_POINTER_W-1:0] slot);
     if (slot == MISS_POINTER_W'(MISS_DEPTH - 1))
+      return '0;
+    return slot + 1'b1;
+  endfunction
+
+  function automatic logic [ORDER_POINTER_W-1:0] next_order(input logic [ORDER_POINTER_W-1:0] slot);
+    if (slot == ORDER_POINTER_W'(ORDER_DEPTH - 1))
       return '0;
     return slot + 1'b1;
   endfunction
@@ -140,15 +156,42 @@ module dnlc_bank_out
   );
 
   // ---------------------------------------------------------------------------
+  // Response order
+  // ---------------------------------------------------------------------------
+
+  // One bit for every queued response, set for a fill, in the order in which
+  // the two FIFOs were written. A hit can only find an entry after the fill
+  // that wrote it has reached the fill FIFO, so that fill's answer leaves
+  // first, and a stream of fill answers cannot hold a hit back.
+  assign order_push = lookup_push || fill_in;
+  assign order_pop  = lookup_pop || grant_fill;
+  assign fill_turn  = fill_offer && order_fill[order_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_head <= '0;
+      order_tail <= '0;
+    end
+    else begin
+      if (order_push)
+        order_tail <= next_order(order_tail);
+      if (order_pop)
+        order_head <= next_order(order_head);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_push)
+      order_fill[order_tail] <= fill_in;
+  end
+
+  // ---------------------------------------------------------------------------
   // Merge
   // ---------------------------------------------------------------------------
 
-  // Fill responses go first. A hit can only find an entry after the fill that
-  // wrote it has reached the fill FIFO, so the fill's answer always leaves
-  // ahead of the hit.
   assign rsp_free     = !rsp_valid || rsp_ready;
-  assign grant_fill   = rsp_free && fill_offer;
-  assign grant_lookup = rsp_free && lookup_offer && !fill_offer;
+  assign grant_fill   = rsp_free && fill_turn;
+  assign grant_lookup = rsp_free && lookup_offer && !fill_turn;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -327,6 +370,8 @@ module dnlc_bank_out
       assert (!miss_write || miss_count != MISS_COUNT_W'(MISS_DEPTH));
       assert (!lookup_push || lookup_pop || lookup_rsp_count != LOOKUP_COUNT_W'(LOOKUP_RSP_DEPTH));
       assert (!fill_in || grant_fill || fill_rsp_count != FILL_COUNT_W'(FILL_RSP_CREDITS));
+      assert (!lookup_queued || fill_offer || !order_fill[order_head]);
+      assert (!fill_offer || lookup_queued || order_fill[order_head]);
     end
   end
 

@@ -21,6 +21,14 @@ module dnlc_tb;
   // streaming bank, several times what round-robin allocation needs
   localparam int     FAIR_BOUND  = 600;
 
+  // Response bound of a hit among its bank's fill responses while rsp_ready
+  // is high one edge in four. Round robin then gives each bank a response
+  // every 16 edges. At most about 23 requests and responses can be ahead of
+  // the hit in its bank (skid, bank queue, miss FIFO, both response FIFOs and
+  // the registers to the port), so the wait stays under about 370 edges
+  // however long the misses go on.
+  localparam int     HIT_WAIT_BOUND = 600;
+
   // Power virus
   localparam int VIRUS_HOT_KEYS     = 4;
   localparam int VIRUS_COLD_KEYS    = 8;
@@ -48,7 +56,7 @@ module dnlc_tb;
 
   string  test_name       = "";
   int     seed            = 1;
-  real    period_ns       = 0.938;
+  real    period_ns       = 0.9375;
   real    ring_period_ns  = 10.0;
   real    ring_phase_ns   = 3.217;
   int     bound_edges     = 132;
@@ -4411,6 +4419,96 @@ module dnlc_tb;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Hits among a stream of misses under a slow response port
+    // ---------------------------------------------------------------------------
+
+    static task test_hit_starve();
+      int cached[$];
+      int stream[$];
+      int kid;
+      int first;
+      int b;
+      int delay;
+      int overtaken;
+      int slowest;
+      int slowest_delay;
+      int slowest_overtaken;
+      int overtaken_hit;
+      int overtaken_count;
+
+      // One cached short key a bank
+      walker_negative = 0;
+      walker_error = 0;
+      for (b = 0; b < BANKS; b++) cached.push_back(random_key(1, SHORT_NAME, b, -1));
+      warm(cached, KIND_POSITIVE);
+      foreach (cached[i]) begin
+        if (fills[keys[cached[i]].last_cached].status != ST_FILLED) fail("hit starve: warm-up fill not answered filled");
+      end
+
+      // Fresh keys stay out of the cached keys' sets, so that their fills
+      // cannot evict them.
+      for (int i = 0; i < 4000; i++) begin
+        b = i % BANKS;
+        kid = random_key(1, SHORT_NAME, b, -1);
+        while (keys[kid].set == keys[cached[b]].set) kid = random_key(1, SHORT_NAME, b, -1);
+        stream.push_back(kid);
+      end
+
+      // Misses one a cycle, a hit every 250
+      set_pattern(miss_pattern, PATTERN_HIGH);
+      set_pattern(rsp_pattern, PATTERN_BURSTS, 0, 3, 1);
+      rsp_pattern.low_min = 3;
+      walker_delay_min = 1;
+      walker_delay_max = 1;
+      first = lookups.size();
+      foreach (stream[i]) begin
+        if (i >= 100 && i <= 1850 && (i - 100) % 250 == 0) lookup(cached[(i - 100) / 250 % BANKS], EXPECT_HIT);
+        lookup(stream[i], EXPECT_MISS);
+      end
+      while (lookup_queue.size() > 0 || lkp_valid) @(negedge clk);
+      drain();
+
+      // Wait of each hit and later lookups of its bank answered first
+      slowest = -1;
+      slowest_delay = 0;
+      slowest_overtaken = 0;
+      overtaken_hit = -1;
+      overtaken_count = 0;
+      for (int i = first; i < lookups.size(); i++) begin
+        if (lookups[i].expectation != EXPECT_HIT) continue;
+        b = keys[lookups[i].key].bank;
+        delay = int'(lookups[i].answer_edge - lookups[i].cycle);
+        overtaken = 0;
+        for (int j = i + 1; j < lookups.size(); j++) begin
+          if (keys[lookups[j].key].bank == b && lookups[j].cycle > lookups[i].cycle &&
+              lookups[j].answer_edge < lookups[i].answer_edge) begin
+            overtaken++;
+          end
+        end
+        if (delay > slowest_delay) begin
+          slowest = i;
+          slowest_delay = delay;
+          slowest_overtaken = overtaken;
+        end
+        if (overtaken > 0 && overtaken_hit < 0) begin
+          overtaken_hit = i;
+          overtaken_count = overtaken;
+        end
+      end
+      $display("bench: slowest hit answered %0d cycles after its lookup, behind %0d later lookups of its bank",
+               slowest_delay, slowest_overtaken);
+      if (slowest_delay > HIT_WAIT_BOUND) begin
+        fail($sformatf("hit of bank %0d (lookup at edge %0d) answered %0d cycles after its lookup, behind %0d later lookups of its bank; bound %0d (section 2.3)",
+                       keys[lookups[slowest].key].bank, lookups[slowest].cycle, slowest_delay, slowest_overtaken,
+                       HIT_WAIT_BOUND));
+      end
+      if (overtaken_hit >= 0) begin
+        fail($sformatf("hit of bank %0d (lookup at edge %0d) answered after %0d later lookups of its bank (section 2.3)",
+                       keys[lookups[overtaken_hit].key].bank, lookups[overtaken_hit].cycle, overtaken_count));
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Fill errors and stale fills
     // ---------------------------------------------------------------------------
 
@@ -5134,8 +5232,14 @@ module dnlc_tb;
         "virus":        test_virus();
         "inv_race":     test_inv_race();
         "miss_full":    test_miss_full();
-        "backpressure": test_backpressure();
+        // The backpressure run also covers hit_starve, because the sign-off
+        // bench allows at most twelve runs.
+        "backpressure": begin
+          test_backpressure();
+          test_hit_starve();
+        end
         "single_bank":  test_single_bank();
+        "hit_starve":   test_hit_starve();
         "fill_error":   test_fill_error();
         "ring":         test_ring();
         "reset_core":   test_reset_core();
@@ -5180,7 +5284,7 @@ module dnlc_tb;
   // ===========================================================================
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.938;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.9375;
     if (!$value$plusargs("test=%s", test_name)) test_name = "backpressure";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
