@@ -73,7 +73,7 @@ set node u_ring_node
 set ring_launch  [get_cells "$node/request\$* $node/control_hold*"]
 set core_capture [list {*}[get_pins $node/u_request_sync/sync_stage1*/D] \
                        {*}[get_pins $node/control\$*/D]]
-set_max_delay 938 -ignore_clock_latency -from $ring_launch -to $core_capture
+set_max_delay 937.5 -ignore_clock_latency -from $ring_launch -to $core_capture
 
 # The two clocks have no phase relation, so these paths have no hold check.
 set_false_path -hold -from $ring_launch -to $core_capture
@@ -85,7 +85,7 @@ set_false_path -hold -from $ring_launch -to $core_capture
 set core_launch  [get_cells "$node/acknowledge\$* $node/counter_hold*"]
 set ring_capture [list {*}[get_pins $node/u_acknowledge_sync/sync_stage1*/D] \
                        {*}[get_pins $node/counter_copy*/D]]
-set_max_delay 938 -ignore_clock_latency -from $core_launch -to $ring_capture
+set_max_delay 937.5 -ignore_clock_latency -from $core_launch -to $ring_capture
 
 # The two clocks have no phase relation, so these paths have no hold check.
 set_false_path -hold -from $core_launch -to $ring_capture

@@ -62,15 +62,15 @@ foreach direction {in out} {
 
 # rst_n is asynchronous and is sampled only by its two-flop synchronizer. The
 # bound of one clk period keeps the wire to the first stage short.
-set_max_delay 938 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports rst_n]
 
 # The synchronizer takes an edge at any phase of clk, so rst_n has no hold
 # check.
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n is asynchronous and is sampled only by its two-flop synchronizer
-# on ring_clk. It is bounded like rst_n, far inside its four-cycle minimum.
-set_max_delay 938 -ignore_clock_latency -from [get_ports ring_rst_n]
+# on ring_clk. It is bounded like rst_n, far inside its eight-cycle minimum.
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports ring_rst_n]
 
 # The synchronizer takes an edge at any phase of ring_clk, so ring_rst_n has
 # no hold check.
@@ -90,7 +90,7 @@ set node u_ring_node
 set ring_launch  [get_cells "$node/request\$* $node/control_hold*"]
 set core_capture [list {*}[get_pins $node/u_request_sync/sync_stage1*/D] \
                        {*}[get_pins $node/control\[*/D]]
-set_max_delay 938 -ignore_clock_latency -from $ring_launch -to $core_capture
+set_max_delay 937.5 -ignore_clock_latency -from $ring_launch -to $core_capture
 
 # The two clocks have no phase relation, so these paths have no hold check.
 set_false_path -hold -from $ring_launch -to $core_capture
@@ -102,7 +102,7 @@ set_false_path -hold -from $ring_launch -to $core_capture
 set core_launch  [get_cells "$node/acknowledge\$* $node/counter_hold*"]
 set ring_capture [list {*}[get_pins $node/u_acknowledge_sync/sync_stage1*/D] \
                        {*}[get_pins $node/counter_copy*/D]]
-set_max_delay 938 -ignore_clock_latency -from $core_launch -to $ring_capture
+set_max_delay 937.5 -ignore_clock_latency -from $core_launch -to $ring_capture
 
 # The two clocks have no phase relation, so these paths have no hold check.
 set_false_path -hold -from $core_launch -to $ring_capture

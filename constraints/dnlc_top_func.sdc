@@ -6,7 +6,7 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk      -period 938   [get_ports clk]
+create_clock -name clk      -period 937.5 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # -----------------------------------------------------------------------------
@@ -15,9 +15,9 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # Functional mode holds scan_en low, so every scan flop takes its D input and
 # every clock gate follows its enable. The layout flow leaves scan_en free
-# (dnlc_scan_free), so that its repairs also see the shift paths. Its own
-# setup is left to the shift mode, where it has 5 ns, since it never changes
-# in functional operation. Hold stays, on clk only.
+# (dnlc_scan_free), so that its repairs also see the shift paths. Its setup
+# is checked in the shift mode against the 10 ns shift clock, since it never
+# changes in functional operation. Hold stays, on clk only.
 if {![info exists ::dnlc_scan_free]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {

@@ -13,9 +13,9 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 # Mode
 # -----------------------------------------------------------------------------
 
-# Scan shift holds scan_en high, so every scan flop takes its scan input and
-# every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free here, so that its paths to the scan-enable pins and
+# the clock gates' test enables are timed against the shift clock. Both
+# inputs of every scan mux are timed with it.
 
 source constraints/dnlc_top_common.sdc
 

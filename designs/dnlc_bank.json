@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.938,
-      "target_ns": 0.938
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
     },
     {
       "port": "ring_clk",

@@ -37,7 +37,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory \
 # that sources the real one from the checkout's root, which the flow finds
 # in DNLC_ROOT, so that the wrapper and the stages' hashes do not depend on
 # where the checkout lies. It leaves scan_en free, so that hold repair also
-# covers the shift paths; sign-off's modes hold it.
+# covers the shift paths; sign-off holds it at 0 in func only.
 export DNLC_ROOT := $(CURDIR)
 
 bank_DIR      = flow/dnlc_bank

@@ -31,10 +31,12 @@ macro_mw.fakeregfile_128x64  = 6.0
 # Clocks
 # ------------------------------------------------------------------------------
 
+# The core clock is an eighth of the LPDDR5X-8533 data rate (8533.3 MT/s),
+# 1066.7 MHz.
 [[timing.clock]]
 name           = ["clk"]
 modes          = ["func"]
-period_ns      = 0.938
+period_ns      = 0.9375
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]

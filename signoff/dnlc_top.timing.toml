@@ -8,7 +8,7 @@
 
 # Every crossing and asynchronous input is bounded to one clk period
 [timing]
-max_delay_ns = 0.938
+max_delay_ns = 0.9375
 
 # ------------------------------------------------------------------------------
 # Resets

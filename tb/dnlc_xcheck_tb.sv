@@ -8,7 +8,7 @@ module dnlc_xcheck_tb;
 
   import dnlc_pkg::*;
 
-  localparam real CLK_PERIOD  = 0.938;
+  localparam real CLK_PERIOD  = 0.9375;
   localparam real RING_PERIOD = 10.0;
   localparam int  IDLE_CYCLES = 300;
   localparam int  TAIL_CYCLES = 300;

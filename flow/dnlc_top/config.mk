@@ -70,7 +70,7 @@ export ADDER_MAP_FILE          =
 
 # ORFS reads the SDC through a one-line wrapper, from which it cannot take
 # the clock period that ABC maps for
-export ABC_CLOCK_PERIOD_IN_PS  = 938
+export ABC_CLOCK_PERIOD_IN_PS  = 937.5
 
 # -----------------------------------------------------------------------------
 # Floorplan
