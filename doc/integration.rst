@@ -30,9 +30,10 @@ listed below.
 ============  =====  =============================  ==========  ==========
 clock         edge   source                         ``func``    ``shift``
 ============  =====  =============================  ==========  ==========
-``clk``       north  the engine's core clock        0.938 ns    10 ns
-                     (1.066 GHz, an eighth of the
-                     LPDDR5X-8533 data rate)
+``clk``       north  the engine's core clock        0.9375 ns   10 ns
+                     (1066.7 MHz, an eighth of the
+                     LPDDR5X-8533 data rate of
+                     8533.3 MT/s)
 ``ring_clk``  east   the chip's register-ring       10 ns       10 ns
                      clock
 ============  =====  =============================  ==========  ==========
@@ -148,16 +149,32 @@ The port groups are listed below with their edge and the external delay in
 ``func`` that the block is signed off with. The external delay is the part of
 the period that the chip's side of the path may take, measured from the mean
 clock arrival at the block's port registers of ``clk`` (``ring_clk`` for the
-ring). In ``shift`` every port has an external delay of 4.5 ns.
+ring). In ``shift`` every port but the clocks and resets has an external
+delay of 4.5 ns.
 
 ===================================  =====  ===============  ==============  =====
 ports                                edge   neighbour        external delay  load
 ===================================  =====  ===============  ==============  =====
 ``lkp_*``, ``inv_*``, ``rsp_*``      north  protocol engine  375 ps          4 fF
 ``miss_*``, ``fill_*``               south  table walker     470 ps          8 fF
-``ring_*``                           east   register ring    4.5 ns          4 fF
-``rst_n``, ``scan_*``                ..     ..               375 ps          4 fF
+``ring_in_*``, ``ring_out_*``        east   register ring    4.5 ns          4 fF
+``scan_in``, ``scan_out``            east   ..               375 ps          4 fF
+``scan_en``                          east   ..               none            ..
+``rst_n``                            north  ..               none            ..
+``ring_rst_n``                       east   ..               none            ..
 ===================================  =====  ===============  ==============  =====
+
+``scan_en`` is a constant 0 in ``func`` and has no functional budget. It is
+timed in ``shift``, with its 4.5 ns, to every scan-enable pin and clock-gate
+test enable. The ``scan_in`` and ``scan_out`` ports carry 375 ps in ``func``
+with no setup check, because nothing that enters a chain is captured while
+``scan_en`` is 0, and their hold is checked in both modes (specification,
+section 10.5).
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and have no external delay.
+The wire from each to the first stage of its synchronizer is bounded to one
+``clk`` period (937.5 ps), counted without clock latency and with no hold
+check.
 
 Inputs are signed off as driven by a ``BUFx2_ASAP7_75t_R``, and outputs with
 the loads listed.
@@ -367,8 +384,8 @@ logic after the timing rework of run top_place_2, including the 634 of its
 ring node, and 8,405 in a bank, at most 400 a chain). Chains 0 to ``TOP_SCAN_CHAINS - 1`` are the top's own, and
 chain ``k`` of bank ``b`` is at index
 ``TOP_SCAN_CHAINS + b x BANK_SCAN_CHAINS + k``. In ``shift`` both clocks
-run at 100 MHz and ``scan_en`` is held high. The last chain of the top and
-the last chain of each bank hold the ``ring_clk`` flops (chains 31, 55, 79,
+run at 100 MHz and ``scan_en`` is high while the chains shift. The last
+chain of the top and the last chain of each bank hold the ``ring_clk`` flops (chains 31, 55, 79,
 103 and 127), and every other chain is on ``clk``. The chains are stitched
 after placement, and the chain list of the final netlist gives each chain's
 length.

@@ -17,7 +17,7 @@ The design has two clocks, which are asynchronous to each other.
 ============  ==========  ===========  ======================================
 clock         ``func``    ``shift``    use
 ============  ==========  ===========  ======================================
-``clk``       0.938 ns    10 ns        every port except the ring's
+``clk``       0.9375 ns   10 ns        every port except the ring's
 ``ring_clk``  10 ns       10 ns        register ring
 ============  ==========  ===========  ======================================
 
@@ -137,7 +137,10 @@ the transfer of the previous response, or as soon as a response is waiting
 while the port is empty. A response stays waiting until it is chosen, so a
 bank with a response waiting is served within four responses. While every
 bank has a response waiting, responses leave bank by bank in the order
-``b + 1``, ``b + 2``, ``b + 3``, ``b``.
+``b + 1``, ``b + 2``, ``b + 3``, ``b``. A bank's responses (fill responses
+and lookup responses) leave in the order in which the bank made them, so a
+hit never waits behind fill responses made after it, and a hit that finds an
+entry written by a fill leaves after that fill's response.
 
 Which banks have a response waiting is known at the ports after a hold.
 When ``rsp_valid`` has been high and ``rsp_ready`` low at each of the last 32
@@ -317,13 +320,13 @@ free.
 4.5 Throughput and latency
 --------------------------
 
-A bank starts a lookup every cycle for short names and every second cycle
-for long ones. With evenly hashed lookups at one a cycle, ``rsp_ready`` high
-and every lookup a hit, the block accepts one lookup a cycle. An
-uncontended hit is answered with ``rsp_valid`` high at edge 9 and transferred
-at edge 10 for banks 0 and 1, and at edges 10 and 11 for banks 2 and 3,
-against the limit of 13 cycles from the lookup's transfer to its response's
-transfer.
+A bank starts a lookup every cycle for short names and every second cycle for
+long ones. With evenly hashed lookups (evenly hashed: each bank takes every
+fourth lookup) at one a cycle, ``rsp_ready`` high and every lookup a hit, the
+block accepts one lookup a cycle. An uncontended hit is answered with
+``rsp_valid`` high at edge 9 and transferred at edge 10 for banks 0 and 1, and
+at edges 10 and 11 for banks 2 and 3, against the limit of 13 cycles from the
+lookup's transfer to its response's transfer.
 
 5 Reset
 =======
@@ -347,14 +350,15 @@ after edge R + 3              ``lkp_ready`` and ``inv_ready`` are high; the
 ============================  ============================================
 
 Every lookup, invalidation, miss and fill inside the block at edge F + 1 is
-lost: it gets no response. The cache becomes empty, the miss table and the
-fill queue empty, and the walker restarts with 128 credits, which it may
-spend from edge R + 4. Fill words sent at or before edge R + 3 are ignored.
-The generation counts are kept. Fills for misses sent before the reset that
-arrive after it are dropped (section 2.4). The configuration in the core
-(section 6.3) returns to its reset value, 0x3, and lookups use that value
-until the crossing brings back the ring register's value, within the
-crossing's bound. The ring keeps running.
+lost: it gets no response. A fill word taken at edge F or F + 1 may be counted
+in fills accepted before the counters clear, and is lost. The cache becomes
+empty, the miss table and the fill queue empty, and the walker restarts with
+128 credits, which it may spend from edge R + 4. Fill words sent at or before
+edge R + 3 are ignored. The generation counts are kept. Fills for misses sent
+before the reset that arrive after it are dropped (section 2.4). The core's
+copies of the control registers return to their reset values (0x3 at the top,
+0 at a bank) and take the ring registers' values again within 12 ``ring_clk``
+cycles after edge R + 3. The ring keeps running.
 
 Counter reads keep the bound of section 6.4 through a core reset, since the
 core side of the ring crossing keeps running and copies the cleared counters.
@@ -369,14 +373,17 @@ pipelines and handshakes behind the ports, each of which clears in one edge.
 ``ring_rst_n`` is sampled by a two-stage synchronizer in the ring domain that
 feeds the ring nodes from registers in the same way. While the ring is in
 reset, ``ring_out_valid`` is low and packets offered at ``ring_in`` are
-dropped. The control registers return to their reset values, and the ring
-side copies of the counters clear. For up to 12 ``ring_clk`` cycles after the
-ring reset ends, a counter read may return zero, and after that the bound of
-section 6.4 holds again. The core keeps running, its counters keep counting,
-and it keeps the last configuration it received, which may miss a write
-served in the 12 ``ring_clk`` cycles before the reset. Within 12 ``ring_clk``
-cycles after the ring reset ends the core holds the control register's
-value.
+dropped. Let RF and RR be the first ``ring_clk`` edges that sample
+``ring_rst_n`` low and high. A packet sampled at ``ring_in`` from edge RF - 3
+to edge RR + 2 is lost, even one that a node has served, and a packet sampled
+at RR + 3 or later is served. The control registers return to their reset
+values, and the ring side copies of the counters clear. For up to 12
+``ring_clk`` cycles after the ring reset ends, a counter read may return zero,
+and after that the bound of section 6.4 holds again. The core keeps running,
+its counters keep counting, and it keeps the last configuration it received,
+which may miss a write served in the 12 ``ring_clk`` cycles before the reset.
+Within 12 ``ring_clk`` cycles after the ring reset ends the core holds the
+control register's value.
 
 ``ring_rst_n`` must stay low for at least 8 ``ring_clk`` cycles. The crossing
 needs the reset to outlast the core's reaction to the cleared request (up to
@@ -452,7 +459,9 @@ Control bit 0 enables the cache, bit 1 enables negative entries and bit 2
 holds the top's counters at zero while it is set. Its other bits read zero.
 While the cache is disabled, every lookup misses and no fill is cached.
 While negative entries are disabled, a lookup that matches a negative entry
-misses and no negative fill is cached.
+misses and no negative fill is cached. Disabling the cache or negative
+entries keeps the entries, invalidations still clear them, and they can hit
+again once enabled.
 
 Each bank's node holds that bank's counters.
 
@@ -477,14 +486,16 @@ bank's "fills not cached" counts every fill answered with status 5, 7 or 8.
 6.4 Counters and crossings
 --------------------------
 
-Every counter is 32 bits wide, counts in the ``clk`` domain, wraps at 2^32
-and is cleared by ``rst_n``. A read returns a ring-side copy of the counter,
-kept current by a free-running request and acknowledge crossing. The copy
-that a read returns is a value that the counter held at some ``clk`` edge
-within the 12 ``ring_clk`` cycles before the ring edge that serves the read.
-The control register crosses the other way in the same form, and a write
-takes effect in the core within 12 ``ring_clk`` cycles of the ring edge that
-serves it.
+Every counter is 32 bits wide, counts in the ``clk`` domain, wraps at 2^32 and
+is cleared by ``rst_n``. A top counter includes a port transfer from the
+``clk`` edge after it, and a bank counter includes a lookup, invalidation or
+fill once its bank has answered or applied it, before any response to it
+leaves the block. A read returns a ring-side copy of the counter, kept current
+by a free-running request and acknowledge crossing. The copy that a read
+returns is a value that the counter held at some ``clk`` edge within the 12
+``ring_clk`` cycles before the ring edge that serves the read. The control
+register crosses the other way in the same form, and a write takes effect in
+the core within 12 ``ring_clk`` cycles of the ring edge that serves it.
 
 7 Partition boundary
 ====================

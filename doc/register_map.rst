@@ -111,7 +111,9 @@ reg    bits    field                  access  reset  effect while set
 
 While the cache is disabled, every lookup misses and no fill is cached. While
 negative entries are disabled, a lookup that matches a negative entry misses
-and no negative fill is cached.
+and no negative fill is cached. Disabling the cache or negative entries keeps
+the entries, invalidations still clear them, and they can hit again once
+enabled.
 
 4 Bank nodes
 ============
@@ -178,19 +180,24 @@ fills written                fills answered with status 3 or 4
 fills not cached             fills answered with status 5, 7 or 8
 ===========================  ==================================================================
 
-A read returns a ring-side copy of the counter, kept current by a
-free-running request and acknowledge crossing. The value returned is one
-that the counter held at some ``clk`` edge within the 12 ``ring_clk`` cycles
-before the ring edge that serves the read. The control registers cross the
-other way in the same form, and a write takes effect in the core within 12
-``ring_clk`` cycles of the ring edge that serves it.
+A top counter includes a port transfer from the ``clk`` edge after it, and a
+bank counter includes a lookup, invalidation or fill once its bank has
+answered or applied it, before any response to it leaves the block. A read
+returns a ring-side copy of the counter, kept current by a free-running
+request and acknowledge crossing. The value returned is one that the counter
+held at some ``clk`` edge within the 12 ``ring_clk`` cycles before the ring
+edge that serves the read. The control registers cross the other way in the
+same form, and a write takes effect in the core within 12 ``ring_clk`` cycles
+of the ring edge that serves it.
 
 6 Resets
 ========
 
-A core reset (``rst_n``) clears every counter. The configuration in the core
-returns to its reset value and is then brought back to the ring register's
-value within 12 ``ring_clk`` cycles. The ring keeps running.
+A core reset (``rst_n``) clears every counter. Let R be the first ``clk`` edge
+that samples ``rst_n`` high again (Murau-DNLC interface specification, section
+5.1). The core's copies of the control registers return to their reset values
+(0x3 at the top, 0 at a bank) and take the ring registers' values again within
+12 ``ring_clk`` cycles after edge R + 3. The ring keeps running.
 
 A ring reset (``ring_rst_n``, at least 8 ``ring_clk`` cycles long) returns
 the control registers to their reset values and clears the ring-side copies,

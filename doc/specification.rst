@@ -7,7 +7,7 @@ engines of a DPU. It maps a key (parent object ID and a name of 1 to 32
 bytes) to a 64-bit child entry, keeps negative entries, sends misses to the
 table walker, caches the walker's fills, and clears entries on the engine's
 remove and rename invalidations. It is built in ASAP7 for a core clock of
-1.066 GHz (0.938 ns) as one top level, ``dnlc_top``, which holds four copies
+1066.7 MHz (937.5 ps) as one top level, ``dnlc_top``, which holds four copies
 of one hardened partition, ``dnlc_bank``.
 
 The ports, fields, status codes, key hash, ordering rules and resets are
@@ -51,17 +51,17 @@ partition                  ``dnlc_bank``, ``u_bank0`` to ``u_bank3``   27,933 ce
                                                                        placed instances
                                                                        with 6 SRAMs
                                                                        (bank_place_1)
-core clock                 ``clk``                                     0.938 ns
+core clock                 ``clk``                                     0.9375 ns
 ring clock                 ``ring_clk``                                10 ns
-modes                      ``func``, ``shift``                         ``shift`` holds
-                                                                       ``scan_en`` at 1
+modes                      ``func``, ``shift``                         ``func`` holds
+                                                                       ``scan_en`` at 0
 corners                    SS 0.63 V 100 C, TT 0.7 V 25 C,             ..
                            FF 0.77 V 0 C
 bank queue depth           ``BANK_QUEUE_DEPTH``                        4
 fill-response credits      ``FILL_RSP_CREDITS``                        4
 miss-table entries         ``MISS_ENTRIES``                            32
 fill-queue words           ``FILL_QUEUE_WORDS``                        128
-scan chains                ``TOP_SCAN_CHAINS``, ``BANK_SCAN_CHAINS``   28 and 24
+scan chains                ``TOP_SCAN_CHAINS``, ``BANK_SCAN_CHAINS``   32 and 24
 =========================  ==========================================  ==================
 
 Setup is checked at SS, hold at SS and FF, and power and IR drop at TT.
@@ -176,7 +176,7 @@ unit                     function
 ``dnlc_name_compare``    length-masked compare of 16 name bytes a beat, one for each
                          way
 ``dnlc_bank_out``        lookup-response FIFO and fill-response FIFO, merged onto the
-                         response channel, and the miss FIFO
+                         response channel in the order written, and the miss FIFO
 ``dnlc_ring_node``       bank node of the ring, bank counters and their ring-side
                          copies
 =======================  ==============================================================
@@ -285,8 +285,8 @@ write pointer names, through that entry's own clock gate, and it stays there
 until it leaves. A one-hot read pointer names the oldest word, and
 ``miss_data`` is the entry that it selects through one AND-OR level, so the
 output path starts at the read pointer and the entry registers and has the
-port's 440 ps (section 10.1). ``miss_valid`` is high while the queue's count
-is not zero and the port is open. Both pointers step through entries 0, 1
+port's 439.5 ps (section 10.1). ``miss_valid`` is high while the queue's
+count is not zero and the port is open. Both pointers step through entries 0, 1
 and 2 in turn, the read pointer at each transfer and the write pointer at
 each allocation.
 
@@ -311,7 +311,13 @@ the count, so a word leaves in every cycle in which ``miss_ready`` is high
 and a word is waiting. A short miss stays counted for at least four cycles
 (its beat, the allocation, the queue and the registered transfer), so with
 ``miss_ready`` held high the grant sustains three short misses every four
-cycles.
+cycles while no fill leaves the fill queue. Every miss writes its name into
+the name store at allocation and its fill reads the name back when it leaves
+the fill queue, so the two share the store's one access a cycle (section
+11.3). With lookups of new short keys at one a cycle, banks in turn,
+``miss_ready`` and ``rsp_ready`` high and the walker answering each miss one
+cycle after it, the block sends one short miss every two cycles, in a steady
+pattern of four misses and four fill dequeues every eight cycles.
 
 3.4 Fill
 --------
@@ -381,9 +387,10 @@ lookup              the misses queued plus the lookups at edges 3 to 5 are not
 
 The last rule reserves room in the miss FIFO and the lookup-response FIFO
 for every lookup in flight, so a lookup never stalls after its issue. A
-fill's response has its own FIFO, reserved by the top's credits, and fill
-responses have priority over lookup responses on the bank's response
-channel.
+fill's response has its own FIFO, reserved by the top's credits. The bank's
+fill and lookup responses leave on its response channel in the order in
+which the bank made them, which a one-bit order FIFO records as the two
+FIFOs are written.
 
 A fill writes the valid way whose tag word matches the fill's, compared
 without the negative flag. Without such a way it writes an invalid way, way
@@ -988,8 +995,8 @@ external delay and the setup uncertainty of 28 ps, as listed below.
 ================================  ========  ==========  =============
 ports                             period    external    inside
 ================================  ========  ==========  =============
-lookup, invalidation, response    938 ps    375 ps      535 ps
-miss, fill                        938 ps    470 ps      440 ps
+lookup, invalidation, response    937.5 ps  375 ps      534.5 ps
+miss, fill                        937.5 ps  470 ps      439.5 ps
 ring                              10 ns     4.5 ns      5,472 ps
 every port in ``shift``           10 ns     4.5 ns      5,472 ps
 ================================  ========  ==========  =============
@@ -998,7 +1005,7 @@ Inside the block, each budget holds the path between the pin and its port
 register. The port registers sit next to their pins, so each budget covers a
 clock-to-output or a setup and a short wire. The miss word is the exception:
 ``miss_data`` is selected from the three queue entries by the read pointer,
-whose three bits each drive 312 AND-OR gates, so its 440 ps hold the
+whose three bits each drive 312 AND-OR gates, so its 439.5 ps hold the
 entry's clock-to-output, the select level and the wire to the south pins,
 less the lag of the entry's clock behind the mean clock arrival from which
 the port delays count (about 47 ps for entry 1 in run top_route_5). The
@@ -1031,9 +1038,9 @@ margin                                                 35 ps
 input delay                                            300 ps
 =====================================================  ======
 
-That leaves 938 - 28 - 300 = 610 ps inside the bank. The budget of a bank
-output that goes to a top register (responses, misses and credits) is made up
-as listed below.
+That leaves 937.5 - 28 - 300 = 609.5 ps inside the bank. The budget of a
+bank output that goes to a top register (responses, misses and credits) is
+made up as listed below.
 
 =====================================================  ======
 part                                                   budget
@@ -1045,14 +1052,16 @@ top capture logic (arbiter, allocator, credit count)   371 ps
 output delay                                           600 ps
 =====================================================  ======
 
-That leaves 938 - 28 - 600 = 310 ps inside the bank, from its output register
-to the pin. The slower bank ports get the budgets below.
+That leaves 937.5 - 28 - 600 = 309.5 ps inside the bank, from its output
+register to the pin. The slower bank ports get the budgets below.
 
 =========================  ============  ============  ==================================
 ports                      ``func``      ``shift``     made up of
 =========================  ============  ============  ==================================
-``scan_en``, scan chains   625 ps        4,750 ps      the top's 375 ps or 4.5 ns, plus
+scan chains                625 ps        4,750 ps      the top's 375 ps or 4.5 ns, plus
                                                        250 ps of wiring to the east edge
+``scan_en``                ..            4,750 ps      the top's 4.5 ns, plus 250 ps of
+                                                       wiring to the east edge
 ``ring_out_*``             4,750 ps      4,750 ps      the top's 4.5 ns, plus 250 ps of
                                                        wiring to the east edge
 ``ring_in_*``,             5,600 ps      5,600 ps      5,222 ps that the previous node
@@ -1060,7 +1069,8 @@ ports                      ``func``      ``shift``     made up of
 =========================  ============  ============  ==================================
 
 The previous node may take 10,000 - 28 - 4,750 = 5,222 ps after its own
-output budget, and 5,222 + 300 = 5,522 ps is rounded up to 5,600 ps. In
+output budget, and 5,222 + 300 = 5,522 ps is rounded up to 5,600 ps.
+``scan_en`` is a constant 0 in ``func`` and is not timed there. In
 ``shift`` every other bank port gets 4.5 ns. Every minimum delay is 0,
 because the top times hold across the boundary against the partition's
 timing views. The 40 ps of clock offset is the share of section 9.2 that
@@ -1070,10 +1080,10 @@ the top's side takes.
 ----------------------------
 
 An array read leaves the macro 240 ps after the clock (with the derate), so
-of the 910 ps between registers, 670 ps remain for the wire to the output
-register at edge 4 and its setup. The addresses at edge 3 must arrive 50 ps
-before the edge. These figures are estimates, because they rest on the
-typical-only views.
+of the 909.5 ps between registers, 669.5 ps remain for the wire to the
+output register at edge 4 and its setup. The addresses at edge 3 must
+arrive 50 ps before the edge. These figures are estimates, because they rest
+on the typical-only views.
 
 10.4 Placed timing
 ------------------
@@ -1104,24 +1114,24 @@ is 25%.
 ----------------------
 
 The top is signed off in two modes, ``func`` and ``shift``, which differ in
-the period of ``clk`` and in the case analysis on ``scan_en``. Besides the
-port budgets of section 10.1, its constraints carry the exceptions listed
-below.
+the period of ``clk`` and in ``scan_en``, which ``func`` holds at 0 by case
+analysis and ``shift`` times as an input. Besides the port budgets of
+section 10.1, its constraints carry the exceptions listed below.
 
 ====================================  ==========  ================================================
 paths                                 modes       exception and reason
 ====================================  ==========  ================================================
-``scan_en``                           both        held at 0 in ``func`` and at 1 in ``shift`` by
-                                                  case analysis
-``rst_n``, ``ring_rst_n``             both        bounded to 938 ps with no hold check, because
+``scan_en``                           ``func``    held at 0 by case analysis, because it never
+                                                  changes in functional operation
+``rst_n``, ``ring_rst_n``             both        bounded to 937.5 ps with no hold check, because
                                                   each is asynchronous and is sampled only by its
                                                   own two-flop synchronizer
 ring node, ``ring_clk`` to ``clk``    both        request toggle and held control word bounded to
-                                                  938 ps with no hold check, because the core copy
-                                                  loads at least two ``clk`` cycles after the
-                                                  toggle reaches its synchronizer
+                                                  937.5 ps with no hold check, because the core
+                                                  copy loads at least two ``clk`` cycles after
+                                                  the toggle reaches its synchronizer
 ring node, ``clk`` to ``ring_clk``    both        acknowledge toggle and held counters bounded to
-                                                  938 ps with no hold check, because the ring
+                                                  937.5 ps with no hold check, because the ring
                                                   copies load at least two ``ring_clk`` cycles
                                                   after the toggle reaches its synchronizer
 from the ``scan_in`` ports            ``func``    no setup check, as described below
@@ -1144,10 +1154,12 @@ missed setup in ``func`` at SS at 13 bank ``scan_in`` pins (worst -34.3 ps,
 
 Hold stays on the scan ports in both modes, since it is the same check as
 in ``shift``, and ``shift`` keeps the budgets of section 10.1 on every scan
-port. The layout flow leaves ``scan_en`` free and sets neither the case
-analysis nor these two exceptions, so its repairs still see the shift
-paths, at the tighter functional budgets. It cuts only the setup check from
-``scan_en`` itself, which never changes in functional operation.
+port. There ``scan_en`` is timed with its 4.5 ns to every scan-enable pin
+and clock-gate test enable, against the 10 ns shift clock. The layout flow
+leaves ``scan_en`` free and sets neither the case analysis nor these two
+exceptions, so its repairs still see the shift paths, at the tighter
+functional budgets. It cuts only the setup check from ``scan_en`` itself,
+which never changes in functional operation.
 
 11 Power grid and IR drop
 =========================
@@ -1468,9 +1480,11 @@ drove them did not fit in the port's 440 ps. The queue's words now stay
 where allocation writes them, and a read pointer selects the oldest
 (section 3.3). In the synthesized top ``miss_ready`` reaches 7 registers and
 no clock-gate pin, and the top's count fell from 45,790 to 43,781 cells.
-The port's behaviour and the grant's count are unchanged, and the testbench
-still sends 756 short-name miss words a kilocycle with ``miss_ready`` held
-high.
+The port's behaviour and the grant's count are unchanged. With ``miss_ready``
+held high and no fill leaving the fill queue, the testbench still sends a
+burst of 31 short-name miss words in 41 cycles, and with the walker answering
+each miss one cycle after it the block sustains one short miss every two
+cycles (section 3.3).
 
 The fourth has its reason in the clock gate report of run top_route_6, in
 which three of the top's 203 clock gates missed setup at their enables:

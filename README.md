@@ -171,12 +171,16 @@ bank's clock share read on bank_route_6.
   layout; the release run's `make ir-maps` redrew them unchanged (record
   release_1, section 4).
 - The interface specification gives the invalidation no response (section
-  4.3), where the plan answers it with status invalidated; its tag field is
-  listed as an unread input in the top's sign-off configuration.
-- The miss port's rate (756 short misses a kilocycle with `miss_ready`
-  high) and the rate at which held responses drain are printed by the bench
-  but not bounded by the interface specification, so a mutant that only
-  slows them survives (runs mutants_1 and mutants_2).
+  4.3), and its tag field is listed as an unread input in the top's sign-off
+  configuration.
+- The miss port's burst rate (31 short misses in 41 cycles with
+  `miss_ready` high and no fill leaving the fill queue) and the rate at
+  which held responses drain are printed by the bench but not bounded by
+  the interface specification, so a mutant that only slows them survives
+  (runs mutants_1 and mutants_2). With the walker answering each miss one
+  cycle after it, the block sustains one short miss every two cycles,
+  because a miss and its fill share the name store's one access a cycle
+  (specification, section 3.3).
 - The four-state check seeds the miss entries' generation counts, which
   have no reset by design (interface specification, section 2.4), with
   random values as the reset ends; every other register starts unknown.
