@@ -3,7 +3,7 @@
 // dnlc_tb.sv  Self-checking top-level testbench of dnlc_top
 // =============================================================================
 
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module dnlc_tb;
 

@@ -2,7 +2,7 @@
 // dnlc_xcheck_tb.sv  Four-state check of dnlc_top outputs after reset
 // =============================================================================
 
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module dnlc_xcheck_tb;
 
