@@ -153,8 +153,9 @@ $(eval $(call stage,bank,finish,Finishing,$(bank_STAMPS)/route.done,,$(TOOL_ROAD
   do-finish do-gds))
 
 # Timing repair on the routed bank, written as the variant eco. Only new
-# and resized cells move, and only their nets and those whose pins changed
-# are routed again. The flow's final report and GDS then run on it. The
+# and resized cells move; the whole bank is then routed again from the
+# incremental global route (flow/dnlc_bank/eco.tcl gives the reason). The
+# flow's final report and GDS then run on it. The
 # repairs aim 10 ps past both limits, since new wires are only estimated
 # until the final extraction, and flat timing across the hierarchy reads
 # hold inside a bank 4 to 6 ps worse than the bank alone.

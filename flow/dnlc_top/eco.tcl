@@ -44,20 +44,7 @@ proc repair_timing {args} {
 # net before its repair, once the routed parasitics are read, so that the
 # incremental global route starts without them, and routes the whole top
 # again from that route's guides, as its route stage does.
-proc eco_drop_signal_wires {block} {
-  set dropped 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr dropped
-    }
-  }
-  return $dropped
-}
+# (eco_drop_signal_wires in flow/lib/eco.tcl).
 
 # Hold through the banks' timing views reads better than flat timing across
 # the hierarchy: a view's clock-to-output arc is one figure, from the

@@ -83,6 +83,26 @@ proc eco_destroy_wires {block net_names} {
   return $destroyed
 }
 
+# Drops the wires of every signal net, clock nets included, so that the
+# incremental global route of an ECO stage starts without them and the
+# level is routed again whole from its guides, as in its route stage. The
+# top's first round and the bank's ECO stage do so (flow/dnlc_top/eco.tcl,
+# flow/dnlc_bank/eco.tcl give their reasons).
+proc eco_drop_signal_wires {block} {
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr dropped
+    }
+  }
+  return $dropped
+}
+
 # A new cell can cover the only access point of a neighbour's pin, and the
 # router then stops with DRT-1231 on a net that was not touched. The wires
 # of that pin's net are destroyed and the route is started again, up to a

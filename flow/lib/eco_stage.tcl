@@ -4,8 +4,9 @@
 
 # Read by each level's eco.tcl once it has read the routed database, its
 # SDC and the SPEF of its finishing stage. Only new and resized cells move,
-# and only the nets that the repair edited or whose pins moved are routed
-# again. DNLC_ECO_SETUP_MARGIN and DNLC_ECO_HOLD_MARGIN set the repairs'
+# and the nets that the repair edited or whose pins moved are routed again,
+# with any whose wires the level's script dropped beforehand (both levels'
+# first rounds drop every wire). DNLC_ECO_SETUP_MARGIN and DNLC_ECO_HOLD_MARGIN set the repairs'
 # aims in ps, and DNLC_ECO_SLEW_MARGIN that of the slew repair in percent
 # of the Liberty limit.
 
