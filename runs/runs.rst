@@ -49,6 +49,7 @@ top_route_13 R5   dnlc_top   eco5    9.4         0          5.4     0         0 
 top_route_13 R6   dnlc_top   eco6    10.9        0          3.9     0         0      94,917 die        fb4b19f
 release_1 bank    dnlc_bank  eco     31.4        0          1.8     0         0      16,894 die        048fb35
 release_1 top     dnlc_top   eco6    10.9        0          3.9     0         0      94,917 die        048fb35
+bank_route_7      dnlc_bank  eco     19.5        0          9.8     0         0      16,894 die        f67cc68, 5b25075
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
 For top_route_2 the WNS and hold are the flow's estimates after the repair
@@ -110,3 +111,7 @@ section 11). release_1 is the clean-checkout ``make signoff`` for release
 finished at commit 048fb35 with every step passed, and ``signoff run
 --release`` gave SIGNOFF PASS at both levels; its figures equal those of
 bank_eco_2 and top_route_13 R6.
+bank_route_7 is the bank at 937.5 ps with its responses in order, from
+synthesis at the content of commit f67cc68, its ECO stage of commit 5b25075
+routing the whole bank again; judged by a full sign-off with ``--record``
+(SIGNOFF PASS, 28 checks passed).
