@@ -10,7 +10,7 @@ hardened bank partition `dnlc_bank` (six SRAMs each) and two SRAMs of its own.
 ![Routed top](doc/images/dnlc_top_route.png)
 
 The picture shows the routed `dnlc_top` of run top_route_13 after its
-sixth ECO round (variant eco6, the top judged in the Status section): the
+sixth ECO round (variant eco6, the top of release 1.0): the
 four bank partitions two by two, drawn as their abstracts, each with its
 pin edge to the 72 um spine, the top's wiring in the spine, with the miss
 name store and the fill queue at its south end, and the channel between
@@ -25,16 +25,58 @@ ImageMagick's `convert`.
 
 ## Status
 
-Release 1.0 is commit 048fb35. Both levels give SIGNOFF PASS, and every
-check across the hierarchy meets its limit, in the clean-checkout `make
-signoff` of that commit (record release_1), which finished with every
-step passed: SIGNOFF PASS at `dnlc_bank` (28 passed) and at `dnlc_top` (30
-passed; setup +10.9 ps at SS, hold +3.9 ps at FF), the hand-off views with
-their manifest, both scan simulations, flat timing, clock skew, the
-combined IR drop and its maps and the own checks of both levels. `signoff
-run --release` in the same clone gave SIGNOFF PASS at `dnlc_bank` (29
-passed) and at `dnlc_top` (30 passed, the checks `lock`, `levels` and
-`record` among them). No item is open in `signoff/pending`.
+Release 1.0 is commit 048fb35: both levels gave SIGNOFF PASS at a 938 ps
+clock with the RTL of that commit (record release_1). The head of main is
+not signed at both levels yet. Since the release it changes three things,
+each of which needs a new layout:
+
+- A bank's fill and lookup responses leave in the order in which the bank
+  made them (interface specification, section 2.3): `dnlc_bank_out` serves
+  its two response FIFOs through a one-bit order FIFO, where fill
+  responses had strict priority and a hit could wait behind them for as
+  long as misses kept coming. The bench's `hit_starve` test (run inside
+  `test=backpressure`) bounds a hit's wait at 600 cycles under a steady
+  load of misses with `rsp_ready` high at one edge in four: on the RTL of
+  release 1.0 it fails (the slowest hit answered 15,578 cycles after its
+  lookup, behind 961 later lookups of its bank), on the head it passes
+  (202 cycles, seeds 1 to 5).
+- `clk` is 937.5 ps (an eighth of the LPDDR5X-8533 data rate) in the
+  constraints of both levels, the flow, the locked limits, the benches and
+  the documents, with the bounds of one period that follow it.
+- The `shift` constraints no longer hold `scan_en` by case analysis, so
+  its paths to the scan-enable pins and the clock gates' test enables are
+  timed there against its 4.5 ns budget; `func` holds it at 0.
+
+The bank at the head is run bank_route_7 (`runs/bank_route_7.rst`): built
+from synthesis at the content of commit f67cc68, with the ECO stage of
+commit 5b25075 routing the whole bank again after its 29 hold buffers. It
+gives SIGNOFF PASS at `dnlc_bank` (28 checks passed, the `--record` run
+that renewed the bank's rows of runs/signoff.csv): setup +19.5 ps at SS,
+hold +9.8 ps at FF, clock skew 58.5 ps, IR 0.69%, 54.03 mW.
+
+The top at the head (run top_route_14, from its floorplan on those views)
+is being laid out: its floorplan, placement, tree and global route are
+done (global route without overflow, setup -8.8 ps on 6 endpoints in the
+flow's estimate after the stage's repair). Its detailed route, its ECO
+rounds, its sign-off at 937.5 ps and the checks across the hierarchy
+(flat timing, clock skew, combined IR) are open, so none of the top's or
+the hierarchy's figures below is yet of the head.
+
+The rest of this section and the table describe release 1.0 (938 ps, the
+RTL before the response-order fix).
+
+In release 1.0 both levels give SIGNOFF PASS, and every check across the
+hierarchy meets its limit, in the clean-checkout `make signoff` of commit
+048fb35 (record release_1), which finished with every step passed: SIGNOFF
+PASS at `dnlc_bank` (28 passed) and at `dnlc_top` (30 passed; setup +10.9
+ps at SS, hold +3.9 ps at FF), the hand-off views with their manifest,
+both scan simulations, flat timing, clock skew, the combined IR drop and
+its maps and the own checks of both levels. `signoff run --release` in the
+same clone gave SIGNOFF PASS at `dnlc_bank` (29 passed) and at `dnlc_top`
+(30 passed, the checks `lock`, `levels` and `record` among them). No item
+is open in `signoff/pending`. At the head the top's rows of
+runs/signoff.csv are still release 1.0's, so the top's check `record` can
+pass only after the new top's `--record` run.
 
 The bank partition: run bank_eco_2 (the routed bank of run bank_route_6,
 commit 8e2beb0, with its clock cells on M5 pairs, after the ECO stage of
@@ -118,6 +160,28 @@ bank's clock share read on bank_route_6.
 
 ## Open items
 
+- The top at the head (937.5 ps, the bank of run bank_route_7) has no
+  sign-off yet, nor do the checks across the hierarchy (Status). Whether
+  it needs the ECO rounds 2 to 6 that release 1.0's top needed
+  (`flow/dnlc_top/eco2.tcl` to `eco6.tcl`, run at commit 048fb35) is for
+  its run to show; `make signoff` runs them all, as for the release.
+- The `hit_starve` test's bound of 600 cycles is an estimate above the
+  slowest wait seen (202 cycles at seeds 1 to 5) and below the failure
+  (15,578), not a figure derived from the interface specification. The
+  other arbiters of the design were checked for the same kind of
+  starvation by reading the RTL only, with no bench test of each: the bank
+  pipe's issue favours fills, bounded by the outstanding misses; the name
+  store favours allocation, bounded by the miss table's entries (at most
+  three grants in four); the response port and the miss port's grant are
+  round robin.
+- The bank's ECO stage routes the whole bank again, since the route of its
+  changed nets alone stopped with DRT-1231 (run bank_route_7, section 2);
+  the whole route cost setup: +42.0 ps at the finishing stage, +19.5 ps in
+  sign-off after the stage.
+- The bench mutants that survive are those of release 1.0's campaigns
+  (bank survivors 5, 6 and 109, the last in the response-free logic of
+  `dnlc_bank_out`; run bank_route_7's sign-off); no new survivor in the
+  order FIFO.
 - The ECO rounds' own timing read every input 23.8 ps better and every
   output 23.8 ps worse than sign-off until the third round: the port
   budgets' reference register is picked when the constraints are read, and
