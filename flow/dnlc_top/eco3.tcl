@@ -25,7 +25,7 @@
 #   items are read with or without that key, and a group that is not
 #   passed but yields no failing item stops the round.
 #
-# It adds four things. The input budgets get a margin for flat timing
+# It adds five things. The input budgets get a margin for flat timing
 # (eco3_input_setup_margin, below). The clock gates whose registers arrive
 # late are lifted one tree level (eco3_lift_late_gates, below). The clock
 # gates of registers that end failing setup paths, where hold allows, get
@@ -34,12 +34,120 @@
 # reaching only some of its pins, in the repair's rebuffering: a first
 # start of this round stopped so after 30 passes, 20.7 ps short) runs
 # again without buffering and cloning, which leaves sizing and threshold
-# swaps.
+# swaps. Nets whose far pins stay over the slew limit after the sizing get
+# a repeater (eco3_repeat_long_nets, below).
 #
 # eco2.tcl defines its procedures and then reads the database, the
 # constraints and the parasitics of the slow and then the fast corner; the
 # wrapper below acts once both corners' parasitics are in, after those
 # definitions and before the repair.
+
+# Long nets
+#
+# The first round of run top_route_14 routed three nets of the miss table
+# from their inverters, at about y = 66 um, to the eight match units at
+# about y = 190 um (net1911 from u_miss_table/_16497_, 163 um), with 600
+# to 675 ps of slew at the far pins at SS against the limit of 320 ps
+# (u_miss_table/g_waiting_match[0].u_match/_164_/A at 639.9 ps) and
+# setup -81.1 ps through them in the flow's final report. The second
+# round's sizing took the driver from INVx5 to INVx13, and the slew at the
+# far pins went from 675.3 to 662.8 ps only: the wire, not the driver, sets
+# it. So, after the sizing, each such net gets a repeater halfway to its
+# far pins (a trial on the first round's routed top found these three nets
+# and no other).
+# Long nets whose extracted slew stays over the limit after the drivers'
+# size-up: where a pin over the limit lies at least min_length (um,
+# Manhattan) from its net's driver, one repeater of buffer_master, halfway
+# between the driver and the centre of the pins over the limit, drives
+# those pins. Pins between the sizing's aim and the limit are left to it. A
+# place inside a block or SRAM moves to the nearest point outside it. Clock
+# nets and nets of ports, and the pins of blocks and SRAMs, whose views carry
+# limits of their own, are left alone. Returns the number of repeaters.
+proc eco3_repeat_long_nets {limit min_length buffer_master} {
+  set aim $limit
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set far [dict create]
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $aim} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$net eq "" || $iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    dict lappend far $db_net $pin
+  }
+  set count 0
+  dict for {net pins} $far {
+    if {$net eq "NULL" || $net eq "" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    set sx 0
+    set sy 0
+    set length 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      set length [expr {max($length, abs($x - $dx) + abs($y - $dy))}]
+    }
+    if {$length < $min_length * $dbu} {
+      puts [format "eco: net %s: %d pins over %.0f ps within %.1f um of its driver, left to sizing" \
+        [$net getName] [llength $pins] $aim [expr {double($length) / $dbu}]]
+      continue
+    }
+    set x [expr {round(($dx + $sx / [llength $pins]) / 2.0)}]
+    set y [expr {round(($dy + $sy / [llength $pins]) / 2.0)}]
+    foreach box $macros {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set margin_dbu $dbu
+        set moves [list [list [expr {$x0 - $margin_dbu}] $y] [list [expr {$x1 + $margin_dbu}] $y] \
+                        [list $x [expr {$y0 - $margin_dbu}]] [list $x [expr {$y1 + $margin_dbu}]]]
+        set best ""
+        foreach move $moves {
+          lassign $move mx my
+          set d [expr {abs($mx - $x) + abs($my - $y)}]
+          if {$best eq "" || $d < [lindex $best 0]} {
+            set best [list $d $mx $my]
+          }
+        }
+        lassign $best d x y
+      }
+    }
+    incr count
+    set name eco3_repeater_$count
+    insert_buffer -buffer_cell $buffer_master -net [get_nets -of_objects [lindex $pins 0]] \
+      -load_pins $pins -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+    puts [format "eco: net %s: %d pins over %.0f ps up to %.1f um from its driver, %s at (%.1f, %.1f) um drives them" \
+      [$net getName] [llength $pins] $aim [expr {double($length) / $dbu}] $name \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  return $count
+}
 
 rename read_spef eco3_read_spef
 set ::eco3_spef_reads {}
@@ -86,7 +194,9 @@ proc read_spef {args} {
       eco3_delay_capture_gates clk $::env(DNLC_ECO_SKEW_GATE_PS) $::env(DNLC_ECO_SETUP_MARGIN) \
         $::env(DNLC_ECO_HOLD_MARGIN) BUFx4f_ASAP7_75t_L
     }
-    return [eco3_round2_clock_items $limit $margin]
+    set resized [eco3_round2_clock_items $limit $margin]
+    puts "eco: [eco3_repeat_long_nets $limit 30 BUFx6f_ASAP7_75t_L] repeaters on long nets"
+    return $resized
   }
 
   proc ::eco2_failing_items {report group} {
