@@ -54,13 +54,17 @@ gives SIGNOFF PASS at `dnlc_bank` (28 checks passed, the `--record` run
 that renewed the bank's rows of runs/signoff.csv): setup +19.5 ps at SS,
 hold +9.8 ps at FF, clock skew 58.5 ps, IR 0.69%, 54.03 mW.
 
-The top at the head (run top_route_14, from its floorplan on those views)
-is being laid out: its floorplan, placement, tree and global route are
-done (global route without overflow, setup -8.8 ps on 6 endpoints in the
-flow's estimate after the stage's repair). Its detailed route, its ECO
-rounds, its sign-off at 937.5 ps and the checks across the hierarchy
-(flat timing, clock skew, combined IR) are open, so none of the top's or
-the hierarchy's figures below is yet of the head.
+The top at the head (run top_route_14, `runs/top_route_14.rst`, from its
+floorplan on those views) is being laid out. Its route and first ECO
+round are done: the round routed to no marker and its check `clocks`
+passed (clock slew 57.6 ps at TT, port skew 38.9 ps at SS), but the flow's
+final report of it reads setup -81.1 ps at SS through three miss-table
+nets 160 to 178 um long, with up to 675 ps of slew at their far pins
+against 320 ps. From the third round on, each such net gets a repeater
+(commit 1484750). The second round is in its route; the later rounds, the
+top's sign-off at 937.5 ps and the checks across the hierarchy (flat
+timing, clock skew, combined IR) are open, so none of the top's or the
+hierarchy's figures below is yet of the head.
 
 The rest of this section and the table describe release 1.0 (938 ps, the
 RTL before the response-order fix).
