@@ -35,7 +35,11 @@ eco (round 1)        05:57     every signal wire dropped; 1,411 bank-output capt
                                +10.0 ps hold ahead of the route; route 20,535,
                                4,342, 3,770, 152, 14, 7, 7 and 0 markers
 sign-off, round 1    06:19     ``--only clocks``: 16 of 16 items passed
-eco2 (round 2)       open      section 3
+eco2 (round 2)       07:13     section 3; route session 3 routed 1,767, 165, 112,
+                               2, 2 and 0 markers after two sessions that
+                               DRT-1231 stopped
+sign-off, round 2    07:27     ``--only clocks``: 16 of 16 items passed
+eco3 (round 3)       open      section 4
 ===================  ========  ======================================================
 
 The base route's eight markers were routed again in round 1 with the
@@ -73,8 +77,16 @@ repair then read +10.0 ps and hold +10.0 ps in the round's own timing
 moved. Its route: session 1 stopped with DRT-1231 at
 ``u_fill_queue/g_header[20].word[14]/SE``, session 2 at
 ``u_miss_table/g_entry[3].tag[6]/SE`` and ``u_inv_in/g_copy[3].key[7]/D``;
-session 3, with those three nets' wires dropped, passed the first pass
-(1,767 markers) and was routing when this record was written.
+session 3, with those three nets' wires dropped, routed to no marker.
+
+The flow's final report of round 2 reads setup -7.06 ps at SS (TNS -7.06
+ps: one endpoint, the output ``miss_data[22]`` from
+``u_miss_table/read_pointer[0]``). 23 pins of the same three nets stay
+over the slew limit, the worst now
+``u_miss_table/g_request_match[1].u_match/_168_/A`` at 433.4 ps (the XNOR
+inputs of ``net1911`` 338.8 to 386.1 ps). The sign-off of round 2, of
+``clocks`` alone, passed: clock slew 57.3 ps at TT, port skew of ``clk``
+37.4 ps at SS.
 
 The three nets' slew is mended from round 3 on (commit 1484750): after
 the sizing, each net whose far pins stay over the limit, at least 30 um
@@ -88,10 +100,26 @@ the banks' views, whose limits are their own, and would have put
 repeaters on 60 ``ring_data`` and ``bank_fill_data`` nets; those pins are
 left out.
 
-4 Open
+4 Round 3
+=========
+
+Round 3 (``eco3.tcl``, with the repeaters of commit 1484750) read setup
+-17.7 ps and 79 endpoints failing before repair, once its input budgets
+of ``clk`` were raised by 15 ps for flat timing (833 inputs), and hold
++9.9 ps. It lifted 18 clock gates of the fill queue one tree level (the
+top's registers from 661.2 to 753.5 ps, 92.3 ps, in its estimate), put a
+buffer ahead of 7 capture gates (the invalidation copies 0, 2, 3 and 4,
+the lookup port, two response channels), and put the three repeaters on
+``net1911``, ``net8379`` and ``net1881`` at the places that the trial of
+section 3 found. Its own timing then read setup -0.33 ps and hold +10.0
+ps ahead of its route, with 96 cells added, 120 resized or moved and 2
+removed (547 nets to route again). Its route was running when this
+record was written.
+
+5 Open
 ======
 
-- Rounds 2 to 6, the full sign-off of the last round and its ``--record``
+- Rounds 3 to 6, the full sign-off of the last round and its ``--record``
   run, and the checks across the hierarchy (flat timing, clock skew,
   combined IR) at 937.5 ps.
 - The repeaters' new nets have no parasitics in the round's session until
