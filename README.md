@@ -197,10 +197,13 @@ bank's clock share read on bank_route_6.
   first and second rounds' scripts (`eco.tcl`, `eco2.tcl`) stay as they
   ran, so a run from synthesis repeats their gap and the later rounds
   repair it.
-- An ECO route that DRT-1231 stops is now started again in a session of
-  its own with the named net's wires dropped (`eco2_route.tcl`; the
-  second round's route went so to no marker); the first round still
-  routes the whole top.
+- An ECO route that DRT-1231 stops is started again in a session of its
+  own with the named net's wires dropped (`eco2_route.tcl`; rounds 2 to 5
+  of the top). The top's first round and the bank's ECO stage route the
+  whole level again instead: the bank's route of its changed nets alone
+  stopped on one scan-enable pin after another (run bank_route_7), and
+  the cause was not found. Round 2 of run top_route_14 needed three
+  sessions, each stop at a scan-enable or data pin of an unchanged flop.
 - The banks' views give each output one delay, the late one, so that hold
   through them reads about 10 ps better than flat timing at FF even with
   the views of commit c1c600f; the top's ECO stage repairs the 1,411
