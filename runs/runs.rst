@@ -52,6 +52,7 @@ release_1 top     dnlc_top   eco6    10.9        0          3.9     0         0 
 bank_route_7      dnlc_bank  eco     19.5        0          9.8     0         0      16,894 die        f67cc68, 5b25075
 top_route_14 R1   dnlc_top   eco     -81.1       -1,787.7   7.8     0         0      94,917 die        f67cc68, 5b25075
 top_route_14 R2   dnlc_top   eco2    -7.1        -7.1       9.9     0         0      94,917 die        5b25075
+top_route_14 R3   dnlc_top   eco3    2.9         0          3.4     0         0      94,917 die        1484750
 ================  =========  ======  ==========  =========  ======  ========  =====  ================  =========================
 
 For top_route_2 the WNS and hold are the flow's estimates after the repair
@@ -121,5 +122,7 @@ top_route_14 R1 is the first ECO round of the top at 937.5 ps on
 bank_route_7's views, not yet judged by a full sign-off: its WNS and TNS
 are the flow's final report at SS, its hold that of the second round's
 session on its extracted parasitics before repair; R2, the second round,
-likewise (its hold read by the third round's session). The run is open
+likewise (its hold read by the third round's session); R3, the third
+round, with the WNS and the worst hold path of its flow's final report. The
+run is open
 (its record).

@@ -39,7 +39,8 @@ eco2 (round 2)       07:13     section 3; route session 3 routed 1,767, 165, 112
                                2, 2 and 0 markers after two sessions that
                                DRT-1231 stopped
 sign-off, round 2    07:27     ``--only clocks``: 16 of 16 items passed
-eco3 (round 3)       open      section 4
+eco3 (round 3)       08:08     section 4; one route session: 1,778, 108, 89, 3, 3
+                               and 0 markers
 ===================  ========  ======================================================
 
 The base route's eight markers were routed again in round 1 with the
@@ -113,13 +114,21 @@ the lookup port, two response channels), and put the three repeaters on
 ``net1911``, ``net8379`` and ``net1881`` at the places that the trial of
 section 3 found. Its own timing then read setup -0.33 ps and hold +10.0
 ps ahead of its route, with 96 cells added, 120 resized or moved and 2
-removed (547 nets to route again). Its route was running when this
-record was written.
+removed (547 nets to route again). Its route met no DRT-1231 and ended
+without marker.
+
+The flow's final report of round 3 reads setup +2.86 ps at SS (from the
+input ``lkp_data[256]`` to ``u_lkp_in/port_bank_part[14]``), no failing
+endpoint, the worst hold path +3.41 ps (``inv_data[264]`` into
+``u_inv_in/g_copy[0].key[8]``), and no slew, capacitance or fanout
+violation: the repeaters cleared the three long nets. Round 3's sign-off
+of ``clocks`` was starting when this record was written; it and the
+rounds after it are open.
 
 5 Open
 ======
 
-- Rounds 3 to 6, the full sign-off of the last round and its ``--record``
+- Round 3's sign-off of ``clocks``, rounds 4 to 6, the full sign-off of the last round and its ``--record``
   run, and the checks across the hierarchy (flat timing, clock skew,
   combined IR) at 937.5 ps.
 - The repeaters' new nets have no parasitics in the round's session until

@@ -63,8 +63,9 @@ nets 160 to 178 um long, with up to 675 ps of slew at their far pins
 against 320 ps. From the third round on, each such net gets a repeater
 (commit 1484750). The second round routed to no marker, with setup -7.1
 ps at one output in the flow's final report and its check `clocks`
-passed; the third round, the first with the repeaters, is in its route.
-The later rounds, the
+passed. The third round, the first with the repeaters, routed to no
+marker, and its flow's final report reads setup +2.9 ps at SS and no slew
+violation; its check `clocks` and the later rounds, the
 top's sign-off at 937.5 ps and the checks across the hierarchy (flat
 timing, clock skew, combined IR) are open, so none of the top's or the
 hierarchy's figures below is yet of the head.
